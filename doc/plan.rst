@@ -1,0 +1,276 @@
+Linaria-AMU implementation plan
+===============================
+
+Linaria-AMU is the atomic completer of a CXL pooled-memory switch. It executes
+PCIe AtomicOps from sixteen hosts on a 64 KB window held in 72 SRAM macros, in
+ASAP7, on one clock at 0.9 GHz. The behaviour at the ports and registers is
+given in the interface specification. This document is the implementation
+specification: levels, pipeline, memories, timing, clocking, floorplan, power
+and test, with the sizes and margins derived.
+
+Levels
+------
+
+The design has two levels. The bank partition is hardened once and placed
+eight times. The top holds the crossbars, arbiters, the AHB slave and the reset
+synchronizer, and instantiates the banks.
+
+===========================  ====================================================
+Item                         Name
+===========================  ====================================================
+Top level                    ``amu_top``
+Bank partition               ``amu_bank``, instances ``u_bank0`` to ``u_bank7``
+Clock                        ``fab_clk`` (port and SDC clock, both levels)
+Modes                        ``func`` (1.111 ns), ``shift`` (10 ns)
+Reset                        ``fab_rst_n`` at the top, ``rst_n`` at the bank
+Scan                         ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+===========================  ====================================================
+
+Top pipeline
+------------
+
+An uncontended request passes these edges. The latency from request transfer
+to response transfer is 9 cycles for every bank, against a bound of 12.
+
+=====  ============================================================================
+Edge   Event
+=====  ============================================================================
+0      request transfer into the two-entry port buffer
+1      bank arbiter grant, request in the bank's link register at the south end
+2      B0, link register at the bank's pin edge
+3      B1, SRAM read address, wait-buffer search
+4      B2, read data and lock entry registered
+5      B3, operand select, add and compare, lock decision, SRAM write
+6      B4, response in the bank's output register
+7      response in the top's response buffer for the bank
+8      output arbiter, response in the port's output register
+9      response transfer
+=====  ============================================================================
+
+Each bank arbiter is round-robin over the ports whose oldest request targets
+the bank, and a port whose oldest request has waited the aging threshold wins,
+the longest-waiting first. Because an arbiter sees only the ports' oldest
+requests, four operations per cycle need them on four different banks.
+
+Credits and queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank sends a response only with a credit for the top's response buffer. A
+freed entry returns its credit through the loop: bank output register, top
+buffer, pop, credit register, bank pin register, next load. That loop is 5
+cycles with s register stages each way along the spine set to 0, and 5 + 2s in
+general, so the top buffer holds D = 5 + 2s entries for one response per cycle.
+
+The top counts each bank's outstanding operations, from grant until the
+response enters the top's buffer, and grants only below Q. An operation holds
+its slot for 7 + 2s cycles, and each parked CAS holds one for as long as it
+waits, so Q = W + 8 + 2s keeps one grant per cycle with the wait buffer full.
+The bank's response queue has Q entries, so it can never overflow.
+
+======  =====  ==================================================
+Symbol  Value  Derivation
+======  =====  ==================================================
+W       12     wait-buffer entries per bank (6 to 12 allowed)
+s       0      spine register stages each way
+D       5      5 + 2s
+Q       20     W + 8 + 2s
+======  =====  ==================================================
+
+If placement calls for a register stage each way along the spine (s = 1), the
+latency becomes 11 for every bank, D becomes 7 and Q becomes 22.
+
+Bank pipeline
+-------------
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+B0     link register at the pin edge, decode, alignment and opcode checks
+B1     read address to one of the eight data macros and to the lock macro,
+       wait-buffer search for the line (match vector, host already parked)
+B2     SRAM read data and lock entry captured in registers
+B3     operand select (read data or the results of the one or two older
+       operations on the same word), 64-bit add and compare, lock decision,
+       SRAM and lock-table write, result register
+B4     response into the output register, or into the response queue when
+       the link has no credit or two responses leave in one cycle
+=====  ========================================================================
+
+The same-line read-modify-write loop is one cycle, from the B3 result register
+to the next operation's operand select. An operation two behind reads the SRAM
+at the edge where the older one writes it. That read is never used, because the
+B4 result register forwards the value, and the SRAM model returns X for it so
+that simulation catches any use.
+
+Lock entries are forwarded in the same way, matched on the lock-table row
+(line[7:1]) and merged per 32-bit entry, because two lines share a row.
+
+The wait buffer holds W parked CASes. B1 searches it for the line and passes a
+W-bit match vector. B3 masks the vector with the entries that are still live,
+removing hand-offs and time-outs since B1 and adding parks by older operations,
+and picks the oldest. A stale search can therefore neither hand a line to a
+freed entry nor skip a live one. Each entry tracks its lock word's value from
+every overlapping write, so a time-out needs no pipeline slot and the bank
+keeps one operation per cycle.
+
+A bank produces at most two responses in one cycle: the pipeline operation and
+either a hand-off or a time-out. A time-out is therefore deferred in a cycle
+with a hand-off, and at most one completes per cycle.
+
+Memories
+--------
+
+Every macro is a ``fakeregfile_128x64`` (128 words of 64 bits, one read and
+one write port, bit write mask, 8.36 x 33.6 um, every signal pin on one long
+edge on M4, typical view only) behind the wrapper ``amu_sram_128x64``.
+
+==========  =====  ===================================================
+Use         Count  Mapping
+==========  =====  ===================================================
+Data        8      macro {line[0], word}, row line[7:1]
+Lock table  1      row line[7:1], 32-bit entry line[0]
+==========  =====  ===================================================
+
+A lock entry holds the held bit, the owner (4 bits), the waiter mask (16), the
+hand-off count (7), the lock word's half index (3) and its size (1), which is
+exactly 32 bits.
+
+The macros have no reset and scan shift writes them at random, so while reset
+is asserted each bank writes zero to all 128 rows of its nine macros, one row
+a cycle. The minimum reset of 160 cycles covers the two synchronizer stages,
+the reset registers on the way to the banks and the 128-row sweep, with 28
+cycles to spare.
+
+Timing
+------
+
+The clock period is 1111 ps at SS (0.63 V, 100 C) for setup, and hold is met at
+SS and FF. Every path carries 35 ps of setup and 10 ps of hold uncertainty, 5%
+on-chip variation on cells and nets, and 10% on the SRAMs, whose only view is
+typical. Figures that rest on that view are estimates.
+
+The bank's critical loop runs from the B2 and B3 registers through a 3:1
+operand select, the 64-bit adder, the result select and the write data to the
+eight macros. Its estimate is 600 to 830 ps of the 1111 ps. The SRAM's 218 ps
+clock-to-output (240 ps derated) ends in the B2 register, so no SRAM read path
+reaches the adder.
+
+The SRAM needs 50 ps of hold (55 ps derated) against a clock-to-output of
+about 36 ps at FF, so each register that drives an SRAM pin directly needs
+about 30 ps of hold delay. That is inserted as buffers on the address, enable
+and mask nets, away from the B3 data path.
+
+Port budgets of the top are the specification's: 555 ps for the request and
+response ports and 445 ps for the AHB ports, counted from the mean clock
+arrival at the port registers. The bank's budgets are the project's own. The
+bank registers every input at its pin and drives every output from a
+register, so the link and configuration ports start at 600 ps in and out, and
+are budgeted again once from flat timing.
+
+Clocking
+--------
+
+``fab_clk`` is the only functional clock, and the AHB slave is synchronous to
+it. Scan shift uses the same port at 100 MHz.
+
+The clock enters at the south end of the spine. A balanced trunk runs up the
+spine to equal branches ending at each bank's clock pin, at the middle of its
+pin edge. The insertion delay from the top port to every flop and SRAM clock
+pin must stay under 590 ps at SS, measured flat. The budget is 330 ps to the
+bank pin and 230 ps inside the bank, with 30 ps to spare. The 18 SRAM clock
+pins of a bank (25 fF each) hang on the register tree, not on a tree of their
+own, so the SRAMs and their registers share their arrival.
+
+Clock gates (``ICGx2_ASAP7_75t_L`` behind ``amu_clock_gate``) gate the wide
+enabled registers of each bank. Every gate's enable includes reset, so gated
+registers are reset too, and its test enable is ``scan_en``.
+
+Reset
+-----
+
+``fab_rst_n`` passes a two-stage synchronizer on both edges. Its registered
+output forces ``reqP_ready`` and ``rspP_valid`` low and drives every reset
+inside the top, so those outputs change only after a clock edge, even when
+``fab_rst_n`` falls while the ingress tiles are running. The AHB slave keeps a
+two-flop responder working through reset that answers any transfer in reset
+with the ERROR response. Each bank's ``rst_n`` comes from a top register, so the
+banks leave reset one cycle after the top.
+
+Floorplan
+---------
+
+The top is two columns of four banks on either side of a vertical spine.
+Banks 0, 2, 4 and 6 form the west column, mirrored about the Y axis, and banks
+1, 3, 5 and 7 the east column, unmirrored. Bank b sits in row b/2, counted
+from the south, so both banks of a row are the same distance from the south
+block and have the same latency.
+
+Bank outline
+~~~~~~~~~~~~
+
+A bank holds 9 x 8.36 x 33.6 = 2,528 um2 of macros. The plan counts about
+4,800 scan flops (wait buffer 2,100, response queue 1,800, pipeline 1,000) of
+0.3645 um2 and about 14,000 other cells of 0.08 um2, that is 2,900 um2 of
+cells. At 53% utilization the core is (2,528 + 2,900) / 0.53, about
+10,200 um2, which gives 64 x 160 um at 1:2.5. The outline is fixed at RTL
+freeze from the synthesized area.
+
+The short edge (64 um) faces the spine and carries every signal pin, on M4.
+In the unmirrored orientation that is the west edge.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+ASAP7 is a FinFET process with one gate direction, so macros are never turned
+by 90 degrees. The nine macros stand unturned in one row along the south long
+edge, in facing pairs: an MY macro, whose pins are on its right edge, and an
+R0 macro, whose pins are on its left, share a pin channel of about 10 um. The
+lock macro stands nearest the pin edge, beside the input stage. The logic
+fills the strip along the north edge and the channels, with the ALU at the
+middle of the strip.
+
+Spine and die
+~~~~~~~~~~~~~
+
+Each bank has 244 link wires. The south row of banks sees all eight banks'
+links, 1,952 wires, pass along the spine. M3, M5 and M7 at about 60% usable
+give about 33 vertical tracks per um, so the spine is about 60 um wide. Its
+width is confirmed from the congestion map of the first top placement.
+
+Channels between banks in a column are plain and at most 12 um wide. The die
+is 2 x 160 + 60 = 380 um wide, and 4 x 64 + 3 x 12 = 292 um of banks plus the
+south block and the north AHB block give about 360 um of height.
+
+The south block under the spine holds the port buffers, both crossbars, the
+arbiters, the response buffers, the reset synchronizer and the clock pin, with
+the request and response pins on the south edge. The AHB slave and its pins
+sit at the north end.
+
+Layers
+~~~~~~
+
+The banks route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power
+-----
+
+The bank grid uses M1 and M2 rails along the rows and M5 and M6 straps, with
+its supply pins on M6. The macros' M4 supply stripes run horizontally in every
+allowed orientation and are strapped from the M5 straps that cross them. The
+top adds M7, M8 and M9, joined to the banks' M6 pins through M7, and is fed at
+modelled bump points on M9.
+
+Static IR drop must stay under 3% of the supply, flat. The drops of the two
+levels add, so the budget is 2.0% at the top and 1.0% in the bank. Each SRAM
+counts as 1.2 mW.
+
+Test
+----
+
+Every flop but the two synchronizer stages is a scan flop. ASAP7 scan flops
+have only QN and no reset, so functional flops use the synchronized reset
+synchronously. Each bank has four chains, stitched by location. At the top,
+chain i runs from ``scan_in[i]`` through the top's own segment and banks 0 to 7
+to ``scan_out[i]``. LVT is the base flavour, SLVT is kept under 35% of cells,
+and RVT can recover leakage.
