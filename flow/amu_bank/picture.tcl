@@ -1,0 +1,25 @@
+# Placed bank picture
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set work_dir $::env(BANK_WORK)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+read_def $work_dir/placed.def
+
+# Show cells and macros alone
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::fit
+
+# Give the area, since an offscreen window has no size of its own
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+save_image -area $area -width 800 [file normalize doc/images/amu_bank_placed.png]

@@ -1,0 +1,98 @@
+# Bank layout settings
+
+# Paths
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design amu_bank
+set netlist $::env(BANK_NETLIST)
+set sdc_file $::env(BANK_SDC)
+set work_dir $::env(BANK_WORK)
+set_thread_count $::env(BANK_THREADS)
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set vt_flavors {L}
+set corner SS
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.53
+set utilization_limit 0.65
+set aspect_ratio 2.5
+# The core edge sits on a common multiple of the row height and the M4 track pitch,
+# so that macros standing on it have their M4 pins on tracks.
+set core_margin 2.16
+set macro_halo 1.0
+set pin_channel 10.0
+set channel_density 40
+set input_stage_width 14.0
+
+# Pins
+set pin_layer M4
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Placement
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set scan_chains 4
+
+proc lib_files {} {
+  global platform_dir vt_flavors corner
+  set dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt $vt_flavors {
+    set flavor [dict get {L LVT R RVT SL SLVT} $vt]
+    lappend files {*}[glob $dir/asap7sc7p5t_*_${flavor}_${corner}_nldm_2*.lib*]
+  }
+  return $files
+}
+
+proc cell_lefs {} {
+  global platform_dir vt_flavors
+  set files {}
+  foreach vt $vt_flavors {
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  return $files
+}
+
+# Load a saved stage with its libraries and constraints
+proc load_stage {name} {
+  global work_dir macro_lib sdc_file platform_dir
+  foreach lib [lib_files] {
+    read_liberty $lib
+  }
+  read_liberty $macro_lib
+  read_db $work_dir/$name.odb
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
+# Save a stage for this flow and as DEF for other tools
+proc save_stage {name} {
+  global work_dir
+  write_db $work_dir/$name.odb
+  write_def $work_dir/$name.def
+  puts "saved $work_dir/$name.odb"
+}
+
+proc macro_instances {} {
+  global macro_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
