@@ -1,0 +1,8 @@
+# Bank, scan shift
+
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+
+# Scan shifts in this mode, with scan_en held high
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] amu_bank_common.sdc]
