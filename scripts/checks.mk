@@ -1,0 +1,94 @@
+# Own checks, beside sign-off
+
+include tools/sim.mk
+
+# Inputs
+# The checks read what the layout flows left in build/ and never start a flow step themselves.
+
+PYTHON ?= python3
+TIMING_TOOL ?= sta
+CHECKS_WORK := build/checks
+
+CHECK_BANK_DEF ?= build/amu_bank/layout/8_detail_place.def
+CHECK_BANK_CHAINS ?= build/amu_bank/layout/scan_chains.txt
+CHECK_BANK_LEF ?= build/amu_bank/abstract/amu_bank.lef
+CHECK_TOP_DEF ?= build/amu_top/layout/8_place.def
+CHECK_TOP_CHAINS ?= build/amu_top/layout/scan_chains.txt
+CHECK_TOP_NETLIST ?= build/amu_top/synth/amu_top.v
+
+CHECK_BANK_FINAL ?= build/amu_bank/final
+CHECK_TOP_FINAL ?= build/amu_top/final
+INSERTION_BANK_NETLIST ?= $(CHECK_BANK_FINAL)/amu_bank.v
+INSERTION_BANK_SPEF ?= $(CHECK_BANK_FINAL)/amu_bank.spef
+INSERTION_TOP_NETLIST ?= $(CHECK_TOP_FINAL)/amu_top.v
+INSERTION_TOP_SPEF ?= $(CHECK_TOP_FINAL)/amu_top.spef
+INSERTION_ENV = env INSERTION_BANK_NETLIST=$(INSERTION_BANK_NETLIST) INSERTION_BANK_SPEF=$(INSERTION_BANK_SPEF) \
+  INSERTION_TOP_NETLIST=$(INSERTION_TOP_NETLIST) INSERTION_TOP_SPEF=$(INSERTION_TOP_SPEF)
+TIMING_RUN = $(TIMING_TOOL) -no_init -no_splash -exit scripts/insertion_delay.tcl
+
+.PHONY: scan-shift-bank scan-shift-top reset-xcheck check-targets insertion-delay insertion-delay-bank \
+  check-own-faults
+
+scan-shift-bank:
+	$(PYTHON) scripts/scan_shift.py bank --bank-def $(CHECK_BANK_DEF) --bank-chains $(CHECK_BANK_CHAINS) \
+	  --work $(CHECKS_WORK)/scan_shift
+
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py top --bank-def $(CHECK_BANK_DEF) --bank-chains $(CHECK_BANK_CHAINS) \
+	  --top-def $(CHECK_TOP_DEF) --top-chains $(CHECK_TOP_CHAINS) --bank-lef $(CHECK_BANK_LEF) \
+	  --work $(CHECKS_WORK)/scan_shift
+
+reset-xcheck:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/reset_xcheck.py rtl netlist \
+	  --netlist $(CHECK_TOP_NETLIST) --work $(CHECKS_WORK)/reset_xcheck
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF)
+
+insertion-delay:
+	$(INSERTION_ENV) INSERTION_LEVEL=top INSERTION_REPORT=$(CHECKS_WORK)/insertion_delay_top.rpt $(TIMING_RUN)
+
+insertion-delay-bank:
+	$(INSERTION_ENV) INSERTION_LEVEL=bank INSERTION_REPORT=$(CHECKS_WORK)/insertion_delay_bank.rpt $(TIMING_RUN)
+
+# Each check must fail on its bad input, with the item that the input breaks
+FAULTS_WORK := $(CHECKS_WORK)/own_faults
+CASES := tests/cases
+
+define expect_failure
+	@mkdir -p $(FAULTS_WORK)
+	@echo "check-own-faults: $(1)"
+	@if $(2) >$(FAULTS_WORK)/$(1).log 2>&1; then \
+	  echo "FAIL  $(1): passed on its bad input (see $(FAULTS_WORK)/$(1).log)"; exit 1; \
+	fi; \
+	for line in $(3); do \
+	  if ! grep -q "^FAIL  .*$$line" $(FAULTS_WORK)/$(1).log; then \
+	    echo "FAIL  $(1): failed, but not on '$$line' (see $(FAULTS_WORK)/$(1).log)"; exit 1; \
+	  fi; \
+	done; \
+	grep "^FAIL  " $(FAULTS_WORK)/$(1).log | sed "s/^FAIL  /PASS  $(1) caught: /"
+endef
+
+check-own-faults:
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py bank \
+	  --bank-def $(CASES)/amu_bank_chain2_skips_a_flop.def \
+	  --bank-chains $(CASES)/amu_bank_chain2_skips_a_flop.chains.txt --work $(FAULTS_WORK)/scan_shift,\
+	  'bank chain 2:')
+	$(call expect_failure,reset_xcheck,FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/reset_xcheck.py netlist \
+	  --netlist $(CASES)/amu_top_ready_without_reset.v --work $(FAULTS_WORK)/reset_xcheck,\
+	  'netlist ready:' 'netlist after reset:')
+	$(call expect_failure,check_targets,$(PYTHON) scripts/check_targets.py --synth-area '' \
+	  --bank-def $(CASES)/amu_bank_scan_out_on_north_edge.def --top-def $(CASES)/amu_top_bank2_unmirrored.def,\
+	  'bank pin side:' 'bank orientation:')
+	$(call expect_failure,insertion_delay,env INSERTION_LEVEL=bank \
+	  INSERTION_BANK_NETLIST=$(CASES)/amu_bank_clock_over_cap.v INSERTION_BANK_SPEF=$(CASES)/amu_bank_clock_over_cap.spef \
+	  INSERTION_REPORT=$(FAULTS_WORK)/insertion_delay.rpt $(TIMING_RUN),\
+	  'bank insertion delay:')
+	$(call expect_failure,scan_shift_order,$(PYTHON) scripts/scan_shift.py bank \
+	  --bank-def $(CASES)/amu_bank_chain2_skips_a_flop.def \
+	  --bank-chains $(CASES)/amu_bank_chains_unparsed_line.txt --work $(FAULTS_WORK)/scan_shift,\
+	  'unparsed line')
+	$(call expect_failure,check_targets_sections,$(PYTHON) scripts/check_targets.py --synth-area '' \
+	  --bank-def $(CASES)/amu_bank_scan_out_on_north_edge.def --top-def $(CASES)/amu_top_no_pins_section.def,\
+	  'no PINS section')
+	@echo "check-own-faults: every check failed on its bad input"

@@ -1,0 +1,207 @@
+# Clock insertion delay, flat across both levels
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "no $name given"
+  }
+  return $default
+}
+
+proc need {path} {
+  if {![file isfile $path]} {
+    error "missing file $path"
+  }
+  return $path
+}
+
+proc result {ok item detail} {
+  puts [format "%s  %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+set failures 0
+
+proc measure {} {
+  set level [setting INSERTION_LEVEL top]
+  set cap [setting INSERTION_CAP_PS 590]
+  set driver [setting INSERTION_DRIVER BUFx4_ASAP7_75t_L]
+  set report_file [setting INSERTION_REPORT build/checks/insertion_delay_$level.rpt]
+  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+  if {$level ni {top bank}} {
+    error "INSERTION_LEVEL must be top or bank, not $level"
+  }
+
+  # Read the SS libraries
+  puts "insertion-delay: reading the SS libraries"
+  foreach flavor {LVT RVT SLVT} {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${flavor}_SS_nldm_*.lib*]
+    if {[llength $files] != 5} {
+      error "found [llength $files] of the 5 $flavor SS libraries"
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+  }
+  read_liberty [need $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+  # A layout tool links against LEF as well
+  if {[llength [info commands read_lef]] > 0} {
+    read_lef [need $platform/lef/asap7_tech_1x_201209.lef]
+    foreach flavor {L R SL} {
+      read_lef [need $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+    }
+    read_lef [need $platform/lef/fakeregfile_128x64.lef]
+  }
+
+  # Read and link the final netlists
+  set bank_netlist [need [setting INSERTION_BANK_NETLIST]]
+  set bank_spef [need [setting INSERTION_BANK_SPEF]]
+  puts "insertion-delay: bank netlist $bank_netlist"
+  read_verilog $bank_netlist
+  if {$level eq "top"} {
+    set top_netlist [need [setting INSERTION_TOP_NETLIST]]
+    set top_spef [need [setting INSERTION_TOP_SPEF]]
+    puts "insertion-delay: top netlist $top_netlist"
+    read_verilog $top_netlist
+    link_design amu_top
+  } else {
+    link_design amu_bank
+  }
+
+  # Read the parasitics, the bank's once for each copy
+  set banks {}
+  if {$level eq "top"} {
+    puts "insertion-delay: top parasitics $top_spef"
+    read_spef $top_spef
+    foreach cell [get_cells u_bank*] {
+      lappend banks [get_full_name $cell]
+    }
+    foreach bank [lsort $banks] {
+      puts "insertion-delay: bank parasitics for $bank"
+      read_spef -path $bank $bank_spef
+    }
+    if {[llength $banks] != 8} {
+      error "found [llength $banks] bank instances, expected 8"
+    }
+  } else {
+    puts "insertion-delay: bank parasitics $bank_spef"
+    read_spef $bank_spef
+  }
+
+  # Clock from the port
+  # The port is driven by the constraints' input driver, so its delay into the first buffer counts.
+  set port [get_ports fab_clk]
+  if {[llength $port] != 1} {
+    error "no port fab_clk"
+  }
+  create_clock -name fab_clk -period 1111 $port
+  if {$driver ne "none"} {
+    set_driving_cell -lib_cell $driver -pin Y $port
+  } else {
+    set_input_transition 0 $port
+  }
+  set_propagated_clock [all_clocks]
+  report_clock_latency -digits 1
+
+  # Collect the flop and SRAM clock pins
+  set sinks {}
+  set macros 0
+  foreach cell [all_registers -cells] {
+    set master [get_property $cell ref_name]
+    if {[string match fakeregfile* $master]} {
+      incr macros
+      set wanted {rclk wclk}
+    } else {
+      set wanted {CLK}
+    }
+    set found 0
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $wanted} {
+        lappend sinks $pin
+        incr found
+      }
+    }
+    if {$found != [llength $wanted]} {
+      error "[get_full_name $cell] ($master) has $found of its clock pins [join $wanted {, }]"
+    }
+  }
+  set expected_macros [expr {$level eq "top" ? 72 : 9}]
+  result [expr {[llength $sinks] > 0 && $macros == $expected_macros}] "$level clock sinks" \
+    "[expr {[llength $sinks] - 2 * $macros}] flop and [expr {2 * $macros}] SRAM clock pins ($macros of $expected_macros SRAMs)"
+
+  # Read each arrival
+  set arrivals {}
+  set unclocked {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  result [expr {[llength $unclocked] == 0}] "$level clock arrivals" \
+    [expr {[llength $unclocked] == 0 ? "every sink has an arrival" \
+      : "[llength $unclocked] sinks without one, first [lindex $unclocked 0]"}]
+  if {[llength $arrivals] == 0} {
+    error "no arrivals"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+
+  # Group by partition
+  set groups {}
+  foreach entry $arrivals {
+    lassign $entry arrival name
+    set group [expr {[regexp {^(u_bank\d+)/} $name -> bank] ? $bank : $level}]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $arrival $arrival 0]
+    }
+    lassign [dict get $groups $group] low high count
+    dict set groups $group [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+  }
+
+  # Write the report
+  file mkdir [file dirname $report_file]
+  set report [open $report_file w]
+  puts $report "Clock insertion delay from fab_clk at SS, in ps (driver: $driver)"
+  puts $report ""
+  puts $report [format "%-10s %8s %8s %8s %8s" group sinks earliest latest spread]
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    lassign [dict get $groups $group] low high count
+    puts $report [format "%-10s %8d %8.1f %8.1f %8.1f" $group $count $low $high [expr {$high - $low}]]
+  }
+  puts $report ""
+  puts $report "Latest sinks"
+  foreach entry [lrange [lreverse $arrivals] 0 19] {
+    puts $report [format "%8.1f  %s" {*}$entry]
+  }
+  puts $report ""
+  puts $report "Earliest sinks"
+  foreach entry [lrange $arrivals 0 9] {
+    puts $report [format "%8.1f  %s" {*}$entry]
+  }
+  close $report
+  puts "insertion-delay: report in $report_file"
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    lassign [dict get $groups $group] low high count
+    puts [format "insertion-delay: %-8s %6d sinks, %6.1f to %6.1f ps" $group $count $low $high]
+  }
+
+  result [expr {$latest <= $cap}] "$level insertion delay" \
+    [format "%.1f ps at %s (cap %s ps), earliest %.1f ps at %s, skew %.1f ps" \
+      $latest $latest_pin $cap $earliest $earliest_pin [expr {$latest - $earliest}]]
+}
+
+if {[catch measure message]} {
+  puts "FAIL  insertion delay: $message"
+  exit 1
+}
+puts "insertion-delay: [expr {$failures == 0 ? {every item passed} : "$failures failed"}]"
+exit [expr {$failures > 0}]
