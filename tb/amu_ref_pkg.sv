@@ -1,5 +1,7 @@
 // Linaria-AMU reference model
 
+`timescale 1ns / 1ps
+
 package amu_ref_pkg;
 
   localparam int WAIT_ENTRIES = 12;
@@ -159,7 +161,7 @@ package amu_ref_pkg;
     amu_setting handoff_limit;
     string message;
 
-    // Checked counts per run
+    // Count events for the progress lines
     int handoff_count;
     int refused_count;
     int timeout_count;
@@ -222,7 +224,7 @@ package amu_ref_pkg;
       endcase
     endfunction
 
-    // Word access at the operation's size
+    // Access a word at the operation's size
     function bit [63:0] read_word(amu_txn t);
       bit [63:0] w = memory[t.word_index()];
       if (t.size[0]) return w;
@@ -262,7 +264,7 @@ package amu_ref_pkg;
     endfunction
 
     function bit has_parked(int bank, int line, bit [3:0] host);
-      foreach (waiters[bank][i])
+      for (int i = 0; i < waiters[bank].size(); i++)
         if (waiters[bank][i].line() == line && waiters[bank][i].host == host) return 1;
       return 0;
     endfunction
@@ -321,7 +323,7 @@ package amu_ref_pkg;
       int tmin, tmax;
       message = "";
 
-      // unsupported and misaligned
+      // Check unsupported and misaligned requests
       if (!t.supported()) begin
         if (status != 4 || value != 0) begin
           message = $sformatf("unsupported request needs status 4 value 0, saw status %0d value 0x%016h",
@@ -359,7 +361,7 @@ package amu_ref_pkg;
 
       old = read_word(t);
 
-      // acquire that fails on the lock word of a held line
+      // Check an acquire that fails on the lock word of a held line
       if (t.is_acquire() && on_lock_word(t)) begin
         parks = park_outcomes(t, now, pending, tmin, tmax);
         if (status != 2) begin
@@ -382,12 +384,14 @@ package amu_ref_pkg;
         message = $sformatf("status %0d, expected 0", status);
         return 0;
       end
+      // Take the seen value after a mismatch, so that one fault is reported once
       if (value != old) begin
         message = $sformatf("original value 0x%016h, expected 0x%016h", value, old);
-        return 0;
+        write_word(t, value);
+        old = value;
       end
 
-      // new value
+      // Compute the new value
       case (t.opcode)
         OP_FETCHADD: result = old + t.addend();
         OP_SWAP: result = t.operand[63:0];
@@ -396,12 +400,12 @@ package amu_ref_pkg;
       if (!t.size[0]) result = {32'd0, result[31:0]};
       write_word(t, result);
 
-      // release and hand-off
+      // Apply a release or an acquire
       if (overlaps_lock_word(t) && lock_value(l) == 0) begin
         amu_txn next = null;
         int index = -1;
         release_count++;
-        foreach (waiters[t.bank()][i])
+        for (int i = 0; i < waiters[t.bank()].size(); i++)
           if (index < 0 && waiters[t.bank()][i].line() == l) index = i;
         if (index >= 0) begin
           next = waiters[t.bank()][index];
@@ -425,7 +429,7 @@ package amu_ref_pkg;
         handoffs[l] = 0;
         acquire_count++;
       end
-      return 1;
+      return message == "";
     endfunction
 
     // A CAS known to have parked, placed at this point of the bank order
@@ -459,7 +463,7 @@ package amu_ref_pkg;
     function bit timeout(amu_txn t, bit [63:0] value, longint now);
       int index = -1;
       message = "";
-      foreach (waiters[t.bank()][i])
+      for (int i = 0; i < waiters[t.bank()].size(); i++)
         if (waiters[t.bank()][i] == t) index = i;
       if (index < 0) begin
         message = "status 3 for a CAS that is not parked";
