@@ -256,6 +256,7 @@ module amu_bank
   logic        lock_write;
   logic [31:0] entry_next;
   logic [63:0] final_word;
+  logic        handoff;
 
   amu_bank_memory u_memory (
     .fab_clk           (fab_clk),
@@ -270,8 +271,8 @@ module amu_bank
     .write_enable      (b2_exec),
     .write_line        (b2_line),
     .write_word        (b2_word),
-    .write_low         (b2_wide | ~b2_half),
-    .write_high        (b2_wide | b2_half),
+    .write_low         (b2_wide | ~b2_half | handoff),
+    .write_high        (b2_wide | b2_half | handoff),
     .write_data        (final_word),
     .lock_write_enable (lock_write),
     .lock_write_entry  (entry_next)
@@ -363,7 +364,6 @@ module amu_bank
   logic [W-1:0] vacant;
   logic         park;
   logic         refuse;
-  logic         handoff;
   logic         timeout;
   logic [63:0]  row_next;
   logic         track;

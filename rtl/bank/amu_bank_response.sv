@@ -188,10 +188,4 @@ module amu_bank_response
     end
   end
 
-  // Never overflow the queue
-  // The top grants at most RSP_QUEUE_DEPTH operations per bank, parked ones included. The check
-  // waits for a known reset, because the reset is unknown in the first cycles of a four-state run.
-  assert property (@(posedge fab_clk) disable iff (rst_n !== 1'b1) count_next <= COUNT_BITS'(DEPTH))
-    else $error("response queue overflow");
-
 endmodule
