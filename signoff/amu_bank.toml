@@ -1,0 +1,35 @@
+include = "signoff/amu_bank.limits.toml"
+design = "designs/amu_bank.json"
+
+[files]
+synth = "build/amu_bank/synth/amu_bank.v"
+def = "build/amu_bank/final/amu_bank.def"
+gds = "build/amu_bank/final/amu_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amu_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+
+# Port budgets of the bank, the project's own: every port faces top registers
+# at the south end of the spine, and 600 ps of the cycle is given to that wire.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
