@@ -1,0 +1,59 @@
+# Linaria-AMU
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+
+# Tool-specific stages
+include tools/tools.mk
+include tools/layout.mk
+include tools/layout_top.mk
+include tools/sim.mk
+include model/model.mk
+
+# Own checks
+include scripts/checks.mk
+
+# Sign-off
+SIGNOFF_LEVELS := amu_bank amu_top
+SIGNOFF_FUNCTION := lock,design,bench
+
+.PHONY: help lock bench mutants early check-floorplan ci signoff
+
+help:
+	@echo "make bench            testbench on the RTL through sign-off, both levels"
+	@echo "make mutants          mutation run of the testbench at the top"
+	@echo "make synth            synthesis of both levels"
+	@echo "make bank_layout      bank floorplan and placement"
+	@echo "make top_layout       top floorplan and placement"
+	@echo "make early            early constraint and tap checks, both levels"
+	@echo "make check-floorplan  floorplan and scan targets of the placed bank"
+	@echo "make model            Murphi models (outside CI)"
+	@echo "make check-targets    targets that sign-off does not measure"
+	@echo "make scan-shift-bank  scan shift through every bank chain (also scan-shift-top)"
+	@echo "make reset-xcheck     four-state reset simulation"
+	@echo "make insertion-delay  flat clock insertion delay against the cap"
+	@echo "make check-own-faults each own check on its bad input"
+	@echo "make ci               everything that CI runs"
+
+lock:
+	signoff lock
+
+bench:
+	@for level in $(SIGNOFF_LEVELS); do \
+	    echo "bench: $$level"; \
+	    signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$$level.function || exit 1; \
+	done
+
+mutants:
+	signoff run signoff/amu_top.toml --only lock,design,bench,mutants --out build/signoff/amu_top.mutants
+
+early: synth-top bank_detail_place
+	signoff run signoff/amu_bank.toml --early build/amu_bank/layout/8_detail_place.def
+	signoff run signoff/amu_top.toml --early build/amu_top/synth/amu_top.v
+
+check-floorplan: bank_detail_place
+	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
+
+ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan
+	@echo "ci: every check passed"

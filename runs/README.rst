@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow, with the stage it reached. Setup slack is at
+SS (0.63 V, 100 C) with 5% OCV and 35 ps of uncertainty, hold slack at FF.
+Slacks before the clock tree use ideal clocks. Figures that rest on the
+register file's typical-only view are estimates. A record of each run that
+decided something is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - b5e6982
+     - amu_bank
+     - synthesis
+     - +9 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,108
+     - 4,964
+     - :doc:`first_synthesis`
+   * - 1
+     - b5e6982
+     - amu_top
+     - synthesis
+     - +9 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 27,264
+     - 3,976
+     - :doc:`first_synthesis`
+   * - 2
+     - b5e6982
+     - amu_bank
+     - global route after placement
+     - +114
+     - 0
+     - not run
+     - 1 track
+     - not run
+     - 17,506 placed
+     - 5,560 cells and macros
+     - :doc:`first_placement`
+   * - 2
+     - b5e6982
+     - amu_top
+     - global route after placement
+     - +23
+     - 0
+     - not run
+     - 96 tracks, no edge short
+     - not run
+     - 37,743 placed
+     - 94,075 with the banks
+     - :doc:`first_placement`
