@@ -1185,6 +1185,44 @@ module amu_tb;
       expect_status(burst[3], 1, "odd line waiter");
     end
 
+    // Replay the pipeline model's counterexample: a lock-table row read at the edge where the
+    // other line of the row is written, in both line orders, back to back and with a bubble.
+    note("locks: row read at the other line's write edge");
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [15:0] first = place(5, 60 + (variant % 2 == 0 ? 1 : 0), 0, 0);
+      bit [15:0] second = place(5, 60 + (variant % 2 == 0 ? 0 : 1), 0, 0);
+      amu_txn win, refused, other, waiter, release_lock, release_first, release_waiter;
+      win = acquire(0, first, 0, 64'h1);
+      refused = acquire(0, first, 0, 64'h1);
+      other = acquire(0, second, 0, 64'h1);
+      send(0, win);
+      if (variant >= 2) tick(1);
+      send(0, refused);
+      send(0, other);
+      drain();
+      expect_status(win, 0, "row counterexample, first acquire");
+      expect_value(win, 0, "row counterexample, first acquire");
+      expect_status(refused, 2, "row counterexample, owner's second acquire");
+      expect_value(refused, 1, "row counterexample, owner's second acquire");
+      expect_status(other, 0, "row counterexample, acquire of the other line");
+      expect_value(other, 0, "row counterexample, acquire of the other line");
+      waiter = acquire(4, second, 0, 64'h4);
+      send(0, waiter);
+      tick(20);
+      expect_waiting(waiter, "row counterexample, waiter on the other line");
+      release_lock = swap(0, second, 0, 0);
+      run(0, release_lock);
+      wait_done(waiter);
+      expect_status(release_lock, 0, "row counterexample, release");
+      expect_value(release_lock, 1, "row counterexample, release");
+      expect_status(waiter, 1, "row counterexample, hand-off");
+      release_first = swap(0, first, 0, 0);
+      release_waiter = swap(4, second, 0, 0);
+      run(0, release_first);
+      run(0, release_waiter);
+      expect_value(release_waiter, 4, "row counterexample, value after hand-off");
+    end
+
     note("locks: age order with reused entries in every bank");
     configure(REG_PARK_TIMEOUT, 2000);
     for (int b = 0; b < 8; b++) begin
