@@ -46,8 +46,34 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set scan_chains 4
 
-proc lib_files {} {
-  global platform_dir vt_flavors corner
+# Clock tree
+set clock_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Repair, in ps
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB*xp67_ASAP7_75t_L}
+set hold_buffer_percent 50
+
+# Routing and finish
+set routing_adjustment 0.25
+set pin_via_layer M5
+set extraction_rules $platform_dir/rcx_patterns.rules
+# Plain fill only, since decap cells added after routing can break spacing to the wires
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set final_dir [file join [file dirname $work_dir] final]
+set report_dir [file join [file dirname $work_dir] reports]
+set abstract_dir [file join [file dirname $work_dir] abstract]
+
+proc lib_files {{corner ""}} {
+  global platform_dir vt_flavors
+  if {$corner eq ""} {
+    set corner $::corner
+  }
   set dir $platform_dir/lib/NLDM
   set files {}
   foreach vt $vt_flavors {
@@ -76,6 +102,35 @@ proc load_stage {name} {
   read_db $work_dir/$name.odb
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+}
+
+# Load a stage with the slow and fast libraries, each at its own corner.
+# Behind the tree the SDC must see clock_tree_built, so that port budgets count from the registers' mean arrival.
+proc load_corners {name {tree_built 1}} {
+  global work_dir macro_lib sdc_file platform_dir
+  define_corners slow fast
+  foreach {corner_name library_corner} {slow SS fast FF} {
+    foreach lib [lib_files $library_corner] {
+      read_liberty -corner $corner_name $lib
+    }
+    read_liberty -corner $corner_name $macro_lib
+  }
+  read_db $work_dir/$name.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_file
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $platform_dir/setRC.tcl
+}
+
+# Print setup and hold at both corners
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
 }
 
 # Save a stage for this flow and as DEF for other tools

@@ -1,0 +1,57 @@
+# Bank timing repair behind the tree
+
+source [file join [file dirname [info script]] settings.tcl]
+load_corners 10_cts
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+report_corners tree
+
+# Repair slew and load of the new nets
+repair_design
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+report_corners setup
+# Scan shift paths run straight from QN to SI and take most of the hold buffers, so the default cap is too low.
+# The delay cells are freed for this step alone, since one of them stands for two or three buffers.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_corners hold
+set_dont_use $hold_cells
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners placed
+
+# Count the hold buffers and those that feed SRAM pins
+set hold_buffers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  dict incr hold_buffers all
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        regsub {\[.*} [[$load getMTerm] getName] {} pin
+        dict incr hold_buffers $pin
+      }
+    }
+  }
+}
+puts "repair: hold buffers $hold_buffers"
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -to [get_pins -of_objects [get_cells -hier *u_macro]] -format end \
+    -group_path_count 5
+}
+report_design_area
+
+save_stage 11_repair
