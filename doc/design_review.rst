@@ -28,17 +28,18 @@ First review
      - serious
      - B1 passes a match vector, and B3 masks it with the entries still live
        and picks the oldest. A hand-off wins over a time-out of the same entry.
-     - Murphi pipeline model (time-outs as free events); ``test=locks``
-       (time-out on each cycle of a release, back-to-back releases with two
-       waiters)
+     - Murphi pipeline model (time-outs as free events); ``test=timeouts``
+       (a release swept cycle by cycle across a waiter's deadline);
+       ``test=locks`` (back-to-back releases with two waiters)
    * - R2
      - The lock table and window hold random data after power-up or scan
        shift, so a free line looks held.
      - serious
      - Every bank writes zero to all rows of its nine macros in reset, and the
        minimum reset length covers the sweep.
-     - ``test=reset`` (acquire and window read in the first cycle after reset);
-       gate simulation from random memories
+     - ``test=reset`` (scan shift, reset of the minimum length, then an
+       acquire and a window read in the first cycle); gate simulation from
+       random memories
    * - R3
      - With the credit registered at the bank pin the credit loop is 5 cycles,
        so 4 buffer entries give 4 responses in 5 cycles, and Q = W + 7 cuts
@@ -61,7 +62,7 @@ First review
      - moderate
      - Lock forwarding matches on the row and merges per 32-bit entry.
      - Murphi pipeline model (two lines on one row); ``test=locks``
-       (interleaved lines 2k and 2k+1)
+       (interleaved lines 2k and 2k+1, and the model's counterexample)
    * - R6
      - A configuration write in mid-traffic cannot be tied to acceptance time,
        because queueing time is unbounded.
@@ -75,7 +76,8 @@ First review
      - minor
      - A time-out frees its entry at once and the waiter mask is rebuilt at
        every lock write.
-     - ``test=locks`` (time-outs under continuous lock writes, then a park)
+     - ``test=timeouts`` (time-outs under continuous lock writes, then a
+       park)
    * - R8
      - Port outputs from synchronously reset flops keep their value after reset
        is asserted, gated flops see no edge in reset, and the synchronizer
@@ -83,13 +85,14 @@ First review
      - moderate
      - The synchronizer is kept out of the chains, its registered output gates
        the ports, and every clock-gate enable includes reset.
-     - ``test=reset``; the four-state reset simulation
+     - ``test=reset``; the four-state reset simulation (``make
+       reset-xcheck``)
    * - R9
      - With a hand-off limit of 127 the 7-bit count wraps and parking opens
        again.
      - minor
      - The count saturates at 127.
-     - ``test=locks`` (limit 127, more than 127 hand-offs)
+     - ``test=locks`` (hand-off count saturating at 127)
    * - R10
      - The bank and top areas were underestimated.
      - moderate
@@ -101,14 +104,16 @@ First review
      - moderate
      - Superseded by S4: macros are never turned, so M5 straps cross the M4
        stripes.
-     - bank floorplan with its grid; sign-off grid and macros checks
+     - the bank's grid; sign-off's grid and macros checks on the routed
+       bank
    * - R12
      - Registers that drive SRAM pins are about 30 ps short of hold at FF, and
        the north banks' insertion delay is close to the cap.
      - minor
      - Hold buffers on those nets, off the B3 data path; a clock budget of
        330 ps plus 230 ps.
-     - hold at FF in every sign-off run; the flat insertion-delay report
+     - hold at FF in every sign-off timing run; the insertion-delay check
+       (``make insertion-delay``)
 
 Second review
 -------------
@@ -130,22 +135,24 @@ Second review
      - At most one time-out completes per cycle and none in a cycle with a
        hand-off. An expired CAS stays parked until its response is given and
        can still be handed the line.
-     - ``test=locks`` (release on another waiter's deadline, two deadlines in
-       one cycle); Murphi pipeline model
+     - ``test=timeouts`` (a release on another waiter's deadline, two
+       deadlines in one cycle); Murphi pipeline model
    * - S2
      - A 64-bit acquire parks on a 32-bit lock word, and the release writes
        its 64-bit swap value over unrelated data.
      - serious
      - An acquire parks only on an exact match of word, half and size. Every
        overlapping write counts for release and for the tracked value.
-     - ``test=locks`` (acquire of another size or half); Murphi lock model
+     - ``test=locks`` (acquires of another size or half, a 32-bit release
+       of a 64-bit lock word); Murphi lock model
    * - S3
      - ``fab_rst_n`` falling in the setup window of a running tile changes
        ``reqP_ready`` and ``rspP_valid`` asynchronously.
      - moderate
      - Reset assertion is synchronized too, and the port gating comes from the
        registered synchronized signal.
-     - ``test=reset``; timing sign-off of the ready and valid outputs
+     - ``test=reset`` (reset in each cycle of a request transfer); timing
+       sign-off of the ready and valid outputs
    * - S4
      - Turning the SRAMs by 90 degrees puts their gates across the rest of the
        die, which a FinFET process does not allow, and abstract checks do not

@@ -208,14 +208,18 @@ block and have the same latency.
 Bank outline
 ~~~~~~~~~~~~
 
-A bank holds 9 x 8.36 x 33.6 = 2,528 um2 of macros. The plan counts about
-4,800 scan flops (wait buffer 2,100, response queue 1,800, pipeline 1,000) of
-0.3645 um2 and about 14,000 other cells of 0.08 um2, that is 2,900 um2 of
-cells. At 53% utilization the core is (2,528 + 2,900) / 0.53, about
-10,200 um2, which gives 64 x 160 um at 1:2.5. The outline is fixed at RTL
-freeze from the synthesized area.
+A bank holds 9 x 8.36 x 33.6 = 2,528 um2 of macros. The first synthesis
+gave 14,108 cells, of which 4,897 are flops (wait buffer, response queue and
+pipeline registers, as counted in advance), and 2,851 um2 of cells once every
+flop is counted as its scan twin. The count is below the early estimate of
+19,000 cells because the wide registers need little logic beside them, and W
+is already at its largest allowed value, so the estimate was corrected rather
+than the design padded. At 53% utilization the core is (2,528 + 2,851) /
+0.53, about 10,150 um2, which gives 162.4 x 62.6 um of core in a die of
+166.3 x 67.0 um at 2.48:1. The outline is fixed at RTL freeze from the
+synthesized area.
 
-The short edge (64 um) faces the spine and carries every signal pin, on M4.
+The short edge (67 um) faces the spine and carries every signal pin, on M4.
 In the unmirrored orientation that is the west edge.
 
 Macro arrangement
