@@ -55,5 +55,5 @@ early: synth-top bank_detail_place
 check-floorplan: bank_detail_place
 	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
 
-ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan
+ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan flow-check-faults check-own-faults
 	@echo "ci: every check passed"

@@ -92,3 +92,12 @@ check-own-faults:
 	  --bank-def $(CASES)/amu_bank_scan_out_on_north_edge.def --top-def $(CASES)/amu_top_no_pins_section.def,\
 	  'no PINS section')
 	@echo "check-own-faults: every check failed on its bad input"
+
+# Flow checks on bad inputs, on the placed bank
+.PHONY: flow-check-faults
+flow-check-faults: bank_global_place
+	@echo "flow-check-faults: unmatched constraint, unconstrained endpoint, open supply, turned macro"
+	@mkdir -p $(CHECKS_WORK)
+	PLACED_DEF=build/amu_bank/layout/7_global_place.def openroad -exit -no_splash tests/flow_checks_faults.tcl \
+	  | tee $(CHECKS_WORK)/flow_checks_faults.log | grep -E "^(PASS|FAIL)|flow checks"
+	@grep -q "flow checks: every check failed on its bad input" $(CHECKS_WORK)/flow_checks_faults.log

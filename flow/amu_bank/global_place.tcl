@@ -22,4 +22,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Stop on what the floorplan and constraints must never leave
+check_macros
+check_supplies
+check_constrained
+
 save_stage 7_global_place

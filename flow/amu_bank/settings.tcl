@@ -8,6 +8,9 @@ set sdc_file $::env(BANK_SDC)
 set work_dir $::env(BANK_WORK)
 set_thread_count $::env(BANK_THREADS)
 
+# Strict reads and checks
+source [file join [file dirname [info script]] .. common strict_checks.tcl]
+
 # Libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_master fakeregfile_128x64
@@ -100,7 +103,7 @@ proc load_stage {name} {
   }
   read_liberty $macro_lib
   read_db $work_dir/$name.odb
-  read_sdc $sdc_file
+  read_sdc_strict $sdc_file
   source $platform_dir/setRC.tcl
 }
 
@@ -117,7 +120,7 @@ proc load_corners {name {tree_built 1}} {
   }
   read_db $work_dir/$name.odb
   set ::clock_tree_built $tree_built
-  read_sdc $sdc_file
+  read_sdc_strict $sdc_file
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
