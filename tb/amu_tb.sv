@@ -1484,6 +1484,9 @@ module amu_tb;
         if (parked[i].presented > parked[i].accepted + PARK_EDGES + lengths[i] + WAIT_ENTRIES)
           fail($sformatf("bank %0d waiter %0d timed out %0d cycles after its request, time-out %0d",
                          parked[i].bank(), i / 8, parked[i].presented - parked[i].accepted, lengths[i]));
+        if (parked[i].presented < parked[i].accepted + PARK_EDGES + lengths[i])
+          fail($sformatf("bank %0d waiter %0d timed out early, %0d cycles after its request, time-out %0d",
+                         parked[i].bank(), i / 8, parked[i].presented - parked[i].accepted, lengths[i]));
       end
       for (int b = 0; b < 8; b++) run(0, swap(0, place(b, 170, 2, 0), 1, 0));
     end
