@@ -1499,6 +1499,65 @@ module amu_tb;
     end
     drain();
     for (int b = 0; b < 8; b++) run(0, swap(0, place(b, 120, 3, 0), 1, 0));
+
+    // Defer a time-out behind another one while every other wait-buffer entry holds a long waiter,
+    // so that a deferred entry that loses its own deadline shows as a late response.
+    note("timeouts: deferred time-out among long waiters");
+    configure(REG_PARK_TIMEOUT, 16'hFFFF);
+    for (int i = 0; i < WAIT_ENTRIES; i++) begin
+      run(0, acquire(0, place(7, 200 + i, 1, 0), 1, 64'h70));
+      send(0, acquire(1 + i, place(7, 200 + i, 1, 0), 1, 64'(1 + i)));
+    end
+    tick(20);
+    for (int first = 0; first < WAIT_ENTRIES - 1; first++) begin
+      bit [15:0] pair_line = place(7, 200 + first, 1, 0);
+
+      // Free two neighbouring entries
+      for (int i = first; i < first + 2; i++) begin
+        run(0, swap(0, place(7, 200 + i, 1, 0), 1, 0));
+        run(0, swap(1 + i, place(7, 200 + i, 1, 0), 1, 0));
+      end
+
+      // Park a pair whose deadlines meet in one of the sweep's cases
+      run(0, acquire(0, pair_line, 1, 64'h71));
+      for (int d = 0; d < 10; d++) begin
+        configure(REG_PARK_TIMEOUT, timeout + 1);
+        waiter = acquire(13, pair_line, 1, 64'hD);
+        second = acquire(14, pair_line, 1, 64'hE);
+        fork
+          begin
+            tick(d);
+            ahb_write(REG_PARK_TIMEOUT, timeout);
+          end
+          begin
+            send(0, waiter);
+            tick();
+            send(0, second);
+          end
+        join
+        wait_done(waiter);
+        wait_done(second);
+        expect_status(waiter, 3, "first of a deferred pair");
+        expect_status(second, 3, "second of a deferred pair");
+        if (second.presented > second.accepted + PARK_EDGES + timeout + 1 + WAIT_ENTRIES)
+          fail($sformatf("deferred time-out %0d cycles after its request", second.presented - second.accepted));
+        tick(CONFIG_DELAY);
+      end
+      run(0, swap(0, pair_line, 1, 0));
+
+      // Put the long waiters back
+      configure(REG_PARK_TIMEOUT, 16'hFFFF);
+      for (int i = first; i < first + 2; i++) begin
+        run(0, acquire(0, place(7, 200 + i, 1, 0), 1, 64'h70));
+        send(0, acquire(1 + i, place(7, 200 + i, 1, 0), 1, 64'(1 + i)));
+      end
+      tick(20);
+    end
+    for (int i = 0; i < WAIT_ENTRIES; i++) begin
+      run(0, swap(0, place(7, 200 + i, 1, 0), 1, 0));
+      run(0, swap(1 + i, place(7, 200 + i, 1, 0), 1, 0));
+    end
+
     configure(REG_PARK_TIMEOUT, 32'h100);
     check_counters("after time-out tests");
     note($sformatf("timeouts: %0d parks, %0d hand-offs, %0d time-outs, %0d refused", model.park_count,
