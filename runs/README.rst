@@ -7,6 +7,9 @@ Slacks before the clock tree use ideal clocks. Figures that rest on the
 register file's typical-only view are estimates. A record of each run that
 decided something is linked in the last column.
 
+``signoff.csv`` beside this file is written by ``signoff run --record``, and
+sign-off's record check holds later runs within 2% of it.
+
 .. list-table::
    :header-rows: 1
 
