@@ -1558,6 +1558,44 @@ module amu_tb;
       run(0, swap(1 + i, place(7, 200 + i, 1, 0), 1, 0));
     end
 
+    // Defer the first entry's time-out behind a hand-off on another line, with later entries busy
+    note("timeouts: time-out deferred by a hand-off");
+    for (int delta = -4; delta <= 4; delta++) begin
+      bit [15:0] short_line = place(7, 220, 1, 0);
+      bit [15:0] handed_line = place(7, 221, 1, 0);
+      bit [15:0] long_line = place(7, 222, 1, 0);
+      amu_txn handed, long_waiter, release_handed;
+      longint target;
+      run(0, acquire(0, short_line, 1, 64'h80));
+      run(0, acquire(0, handed_line, 1, 64'h81));
+      run(0, acquire(0, long_line, 1, 64'h82));
+      configure(REG_PARK_TIMEOUT, timeout);
+      waiter = acquire(13, short_line, 1, 64'hD);
+      send(0, waiter);
+      while (!waiter.is_accepted) tick();
+      configure(REG_PARK_TIMEOUT, 16'hFFFF);
+      handed = acquire(14, handed_line, 1, 64'hE);
+      long_waiter = acquire(15, long_line, 1, 64'hF);
+      send(0, handed);
+      send(0, long_waiter);
+      target = waiter.accepted + timeout + delta;
+      while (cycle < target) tick();
+      release_handed = swap(0, handed_line, 1, 0);
+      run(0, release_handed);
+      wait_done(waiter);
+      wait_done(handed);
+      expect_status(waiter, 3, "time-out beside a hand-off");
+      expect_status(handed, 1, "hand-off beside a time-out");
+      if (waiter.presented > waiter.accepted + PARK_EDGES + timeout + WAIT_ENTRIES)
+        fail($sformatf("time-out beside a hand-off %0d cycles after its request",
+                       waiter.presented - waiter.accepted));
+      run(0, swap(0, short_line, 1, 0));
+      run(0, swap(14, handed_line, 1, 0));
+      run(0, swap(0, long_line, 1, 0));
+      wait_done(long_waiter);
+      run(0, swap(15, long_line, 1, 0));
+    end
+
     configure(REG_PARK_TIMEOUT, 32'h100);
     check_counters("after time-out tests");
     note($sformatf("timeouts: %0d parks, %0d hand-offs, %0d time-outs, %0d refused", model.park_count,
