@@ -14,21 +14,109 @@ foreach flavor {L R SL} {
 }
 read_lef $::env(BANK_LEF)
 
-# Read the slow corner
-foreach flavor {LVT RVT SLVT} {
-  foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${flavor}_SS_nldm_*.lib*] {
-    read_liberty $file
-  }
+# Read the slow corner, or the slow and fast corners where a stage sets corners
+# Stages behind the clock tree repair hold at FF, so they set corners to {slow fast} before sourcing this file.
+if {![info exists corners]} {
+  set corners {slow}
 }
-if {[info exists ::env(BANK_LIB)] && $::env(BANK_LIB) ne ""} {
-  read_liberty $::env(BANK_LIB)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  # Take the oldest release of each file, since the platform carries a newer RVT FF SIMPLE beside the one its flow reads
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]]
+      read_liberty {*}$scope [lindex $files 0]
+    }
+  }
+  set bank_variable [dict get {slow BANK_LIB fast BANK_FAST_LIB} $corner]
+  if {[info exists ::env($bank_variable)] && $::env($bank_variable) ne ""} {
+    read_liberty {*}$scope $::env($bank_variable)
+  }
 }
 source $platform/liberty_suppressions.tcl
 
-proc load_stage {name} {
+# Behind the tree the SDC is read with clock_tree_built set, so that port budgets count from the registers' mean arrival
+proc load_stage {name {tree_built 0}} {
   read_db $::results/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::env(SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
+}
+
+proc load_stage_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Report clock arrivals at the bank pins and the top's registers
+# The bank's own latency is not in these numbers: the banks' registers sit about 200 ps behind their pin.
+proc report_clock_arrivals {file} {
+  set groups {}
+  foreach pin [get_pins -hierarchical */fab_clk] {
+    dict lappend groups bank_pins [get_property $pin arrival_max_rise]
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "amu_bank"} {
+      continue
+    }
+    dict lappend groups registers [get_property $pin arrival_max_rise]
+  }
+  set channel [open $file w]
+  dict for {group values} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "clock: %-10s %5d pins, %6.1f to %6.1f ps, mean %6.1f ps" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+  foreach corner $::corners {
+    set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    report_clock_latency {*}$scope -include_internal_latency >> $file
+    report_clock_skew -setup {*}$scope >> $file
+    report_clock_skew -hold {*}$scope >> $file
+  }
+}
+
+# Switch between the functional mode and the flow mode
+# Setup is repaired and judged in the functional mode, which holds scan_en at 0 as the mode SDC does.
+# Hold is repaired in the flow mode, which leaves scan_en free, so that the shift paths are repaired too.
+# Left free for setup, scan_en must reach the banks 150 ps ahead of their pin clock at the functional
+# period, which no repair can meet, and setup repair then stops at that end.
+set functional 0
+proc functional_mode {on} {
+  if {$on && !$::functional} {
+    set_case_analysis 0 [get_ports scan_en]
+  } elseif {!$on && $::functional} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ::functional $on
+}
+
+# Print setup in the functional mode and hold in the flow mode, at each loaded corner
+proc report_corners {label} {
+  set was $::functional
+  set results {}
+  foreach {mode check} {1 max 0 min} {
+    functional_mode $mode
+    foreach corner $::corners {
+      set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+      dict set results $corner $check [list [worst_slack -$check {*}$scope] [total_negative_slack -$check {*}$scope]]
+    }
+  }
+  functional_mode $was
+  dict for {corner result} $results {
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
+      {*}[dict get $result max] {*}[dict get $result min]]
+  }
 }
 
 proc save_stage {name} {

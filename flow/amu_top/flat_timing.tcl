@@ -1,0 +1,92 @@
+# Flat timing across both levels
+
+set corner $::env(FLAT_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set platform $::env(PLATFORM_DIR)
+set top_final $::env(FINAL_DIR)
+set bank_final $::env(BANK_FINAL)
+set reports $::env(REPORTS_DIR)
+set report $reports/flat_timing_$corner.rpt
+file mkdir $reports
+
+# Read one corner's libraries
+# One corner a session, so that no view or latency mixes the corners.
+puts "flat-timing: reading the $process libraries"
+foreach flavor {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${process}_nldm_*.lib*]]
+    read_liberty [lindex $files 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# Read and link both levels' final netlists
+puts "flat-timing: linking $top_final/amu_top.v with $bank_final/amu_bank.v"
+read_verilog $bank_final/amu_bank.v
+read_verilog $top_final/amu_top.v
+link_design amu_top
+
+# Read the top's parasitics, then the bank's once for each copy
+read_spef $top_final/amu_top.spef
+set banks [lsort [lmap cell [get_cells u_bank*] {get_full_name $cell}]]
+if {[llength $banks] != 8} {
+  error "flat-timing: found [llength $banks] bank instances, expected 8"
+}
+foreach bank $banks {
+  puts "flat-timing: bank parasitics for $bank"
+  read_spef -path $bank $bank_final/amu_bank.spef
+}
+
+# Read the functional mode behind the built tree
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Collect the bank pins that data crosses
+set inputs {}
+set outputs {}
+foreach bank $banks {
+  foreach pin [get_pins $bank/*] {
+    if {[get_property $pin lib_pin_name] in {fab_clk VDD VSS}} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+}
+puts "flat-timing: [llength $inputs] bank inputs and [llength $outputs] bank outputs"
+
+# Report the whole design and the paths across the boundary
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+set kind [expr {$corner eq "slow" ? "setup" : "hold"}]
+set channel [open $report w]
+puts $channel "Flat $kind timing at $process, func mode, extracted parasitics of both levels"
+close $channel
+set summary [format "%s WNS %.1f ps, TNS %.1f ps" $kind [worst_slack -$check] [total_negative_slack -$check]]
+puts "flat-timing: $process $summary"
+set channel [open $report a]
+puts $channel $summary
+close $channel
+
+report_checks -path_delay $check -group_path_count 10 -format end >> $report
+puts "flat-timing: worst paths into the banks"
+report_checks -path_delay $check -through $inputs -group_path_count 10 -format end >> $report
+report_checks -path_delay $check -through $inputs -fields {slew cap fanout} -digits 1 >> $report
+puts "flat-timing: worst paths out of the banks"
+report_checks -path_delay $check -through $outputs -group_path_count 10 -format end >> $report
+report_checks -path_delay $check -through $outputs -fields {slew cap fanout} -digits 1 >> $report
+
+foreach {label pins} [list into $inputs out_of $outputs] {
+  set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
+  foreach path $paths {
+    puts [format "flat-timing: worst %s %s path %s to %s, slack %.1f ps" $kind [string map {_ " "} $label] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+}
+
+report_clock_latency -include_internal_latency -digits 1 >> $report
+puts "flat-timing: report in $report"
