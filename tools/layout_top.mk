@@ -3,21 +3,24 @@
 TOP_NETLIST ?= build/amu_top/synth/amu_top.v
 TOP_LAYOUT_SDC ?= constraints/amu_top_flow.sdc
 TOP_BANK_LEF ?= build/amu_bank/abstract/amu_bank.lef
-TOP_BANK_LIB ?=
+TOP_BANK_LIB ?= $(TOP_BANK_ABSTRACT)/amu_bank_slow.lib
+TOP_BANK_FAST_LIB ?= $(TOP_BANK_ABSTRACT)/amu_bank_fast.lib
 TOP_LAYOUT ?= build/amu_top/layout
 TOP_REPORTS ?= build/amu_top/reports
 TOP_BUMPS ?= flow/amu_top/bumps.txt
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-TOP_BANK_DB ?= build/amu_bank/layout/8_detail_place.odb
+TOP_BANK_DB ?= build/amu_bank/final/amu_bank.odb
+TOP_FINAL ?= build/amu_top/final
+TOP_BANK_FINAL ?= build/amu_bank/final
 TOP_BANK_ABSTRACT ?= build/amu_bank/abstract
 
 TOP_ENV = env PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=flow/amu_top \
-  NETLIST=$(TOP_NETLIST) SDC=$(TOP_LAYOUT_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
-  RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_REPORTS) BUMPS=$(TOP_BUMPS)
+  NETLIST=$(TOP_NETLIST) SDC=$(TOP_LAYOUT_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) \
+  RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_REPORTS) BUMPS=$(TOP_BUMPS) FINAL_DIR=$(TOP_FINAL)
 TOP_LAYPNR = laypnr -threads 4 -no_splash -exit
 TOP_STAGE = scripts/stage.py --stamp $(TOP_LAYOUT)/$(1).stamp \
-  --inputs $(2) flow/amu_top/libraries.tcl flow/amu_top/$(3).tcl \
+  --inputs $(2) flow/amu_top/libraries.tcl flow/amu_top/$(3).tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
   --outputs $(TOP_LAYOUT)/$(1).odb $(TOP_LAYOUT)/$(1).def \
   -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/$(1).log flow/amu_top/$(3).tcl
 
@@ -66,3 +69,60 @@ bank_abstract: bank_detail_place
 	  --outputs $(TOP_BANK_ABSTRACT)/amu_bank.lef \
 	  -- env PLATFORM_DIR=$(TOP_PLATFORM) BANK_DB=$(TOP_BANK_DB) ABSTRACT_DIR=$(TOP_BANK_ABSTRACT) \
 	  $(TOP_LAYPNR) -log $(TOP_BANK_ABSTRACT)/abstract.log flow/amu_bank/abstract.tcl
+
+# Clock tree to routed views
+.PHONY: top_cts top_repair top_global_route top_detail_route top_finish top_gds top_flat_timing \
+  top_routed_picture top_routed
+
+top_cts: top_place
+	$(call TOP_STAGE,10_cts,$(TOP_LAYOUT)/8_place.odb $(TOP_LAYOUT_SDC),cts)
+
+top_repair: top_cts
+	$(call TOP_STAGE,11_repair,$(TOP_LAYOUT)/10_cts.odb $(TOP_LAYOUT_SDC),repair)
+
+top_global_route: top_repair
+	$(call TOP_STAGE,12_global_route,$(TOP_LAYOUT)/11_repair.odb $(TOP_LAYOUT_SDC),global_route)
+
+top_detail_route: top_global_route
+	$(call TOP_STAGE,13_route,$(TOP_LAYOUT)/12_global_route.odb,route)
+
+top_finish: top_detail_route
+	mkdir -p $(TOP_FINAL)
+	scripts/stage.py --stamp $(TOP_LAYOUT)/14_finish.stamp \
+	  --inputs $(TOP_LAYOUT)/13_route.odb flow/amu_top/libraries.tcl flow/amu_top/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+	  --outputs $(TOP_LAYOUT)/14_finish.odb $(TOP_LAYOUT)/14_finish.def \
+	  $(addprefix $(TOP_FINAL)/amu_top.,odb def v sdc spef) \
+	  -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/14_finish.log flow/amu_top/finish.tcl
+
+# The cells' and the bank's GDS are merged into the routed DEF by KLayout
+top_gds: top_finish
+	scripts/stage.py --stamp $(TOP_LAYOUT)/gds.stamp \
+	  --inputs flow/common/merge_gds.py $(TOP_FINAL)/amu_top.def $(TOP_BANK_LEF) $(TOP_BANK_FINAL)/amu_bank.gds \
+	  --outputs $(TOP_FINAL)/amu_top.gds \
+	  -- $(PYTHON_EXE) flow/common/merge_gds.py --platform $(TOP_PLATFORM) --def $(TOP_FINAL)/amu_top.def \
+	  --vt L R SL --lef $(TOP_BANK_LEF) --gds $(TOP_BANK_FINAL)/amu_bank.gds --allow-empty 'fakeregfile.*' \
+	  --top amu_top --out $(TOP_FINAL)/amu_top.gds
+
+# Flat timing reads both levels' final netlists and parasitics, one corner a session
+TOP_TIMING_TOOL ?= sta
+TOP_MODE_SDC ?= constraints/amu_top_func.sdc
+top_flat_timing: top_finish
+	for corner in slow fast; do \
+	  scripts/stage.py --stamp $(TOP_LAYOUT)/flat_timing_$$corner.stamp \
+	    --inputs flow/amu_top/flat_timing.tcl $(TOP_MODE_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
+	    $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef $(TOP_BANK_FINAL)/amu_bank.v $(TOP_BANK_FINAL)/amu_bank.spef \
+	    --outputs $(TOP_REPORTS)/flat_timing_$$corner.rpt \
+	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) BANK_FINAL=$(TOP_BANK_FINAL) \
+	    REPORTS_DIR=$(TOP_REPORTS) MODE_SDC=$(TOP_MODE_SDC) FLAT_CORNER=$$corner \
+	    $(TOP_TIMING_TOOL) -no_init -no_splash -threads 4 -exit flow/amu_top/flat_timing.tcl || exit 1; \
+	done
+
+top_routed_picture: top_finish
+	scripts/stage.py --stamp $(TOP_LAYOUT)/routed_picture.stamp \
+	  --inputs $(TOP_FINAL)/amu_top.def flow/amu_top/routed_picture.tcl \
+	  --outputs $(TOP_LAYOUT)/routed_picture.png \
+	  -- env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_FULL=$(TOP_LAYOUT)/routed_picture.png \
+	  openroad -no_init -no_splash -threads 4 -gui -exit flow/amu_top/routed_picture.tcl
+	$(PYTHON_EXE) flow/amu_top/shrink_picture.py $(TOP_LAYOUT)/routed_picture.png doc/images/amu_top_routed.png
+
+top_routed: top_gds top_flat_timing top_routed_picture
