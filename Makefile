@@ -18,7 +18,7 @@ include scripts/checks.mk
 SIGNOFF_LEVELS := amu_bank amu_top
 SIGNOFF_FUNCTION := lock,design,bench
 
-.PHONY: help lock bench mutants early check-floorplan ci signoff
+.PHONY: help lock bench mutants early check-floorplan ci signoff own-checks
 
 help:
 	@echo "make bench            testbench on the RTL through sign-off, both levels"
@@ -35,6 +35,7 @@ help:
 	@echo "make insertion-delay  flat clock insertion delay against the cap"
 	@echo "make check-own-faults each own check on its bad input"
 	@echo "make ci               everything that CI runs"
+	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
 
 lock:
 	signoff lock
@@ -57,3 +58,24 @@ check-floorplan: bank_detail_place
 
 ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan flow-check-faults check-own-faults
 	@echo "ci: every check passed"
+
+# Own checks on the final layouts
+FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=build/amu_top/final/amu_top.def
+
+own-checks:
+	@failed=""; \
+	for target in scan-shift-bank scan-shift-top reset-xcheck check-targets insertion-delay; do \
+	    echo "own-checks: $$target"; \
+	    $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
+
+# Both levels from the sources to GDS, then sign-off and the own checks
+signoff: bank_routed top_routed
+	@failed=""; \
+	signoff run signoff/amu_bank.toml || failed="$$failed amu_bank"; \
+	signoff run signoff/amu_top.toml || failed="$$failed amu_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks passed"
