@@ -35,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+
+# Supply bumps on M9, the same points as flow/amu_top/bumps.txt, which the grid is built to
+[power]
+sources.VDD = [["M9", 12.8, 23.3], ["M9", 12.8, 63.3], ["M9", 12.8, 103.3], ["M9", 12.8, 143.3], ["M9", 12.8, 183.3], ["M9", 12.8, 223.3], ["M9", 12.8, 263.3], ["M9", 12.8, 303.3], ["M9", 12.8, 343.3], ["M9", 92.8, 23.3], ["M9", 92.8, 63.3], ["M9", 92.8, 103.3], ["M9", 92.8, 143.3], ["M9", 92.8, 183.3], ["M9", 92.8, 223.3], ["M9", 92.8, 263.3], ["M9", 92.8, 303.3], ["M9", 92.8, 343.3], ["M9", 172.8, 23.3], ["M9", 172.8, 63.3], ["M9", 172.8, 103.3], ["M9", 172.8, 143.3], ["M9", 172.8, 183.3], ["M9", 172.8, 223.3], ["M9", 172.8, 263.3], ["M9", 172.8, 303.3], ["M9", 172.8, 343.3], ["M9", 252.8, 23.3], ["M9", 252.8, 63.3], ["M9", 252.8, 103.3], ["M9", 252.8, 143.3], ["M9", 252.8, 183.3], ["M9", 252.8, 223.3], ["M9", 252.8, 263.3], ["M9", 252.8, 303.3], ["M9", 252.8, 343.3], ["M9", 332.8, 23.3], ["M9", 332.8, 63.3], ["M9", 332.8, 103.3], ["M9", 332.8, 143.3], ["M9", 332.8, 183.3], ["M9", 332.8, 223.3], ["M9", 332.8, 263.3], ["M9", 332.8, 303.3], ["M9", 332.8, 343.3]]
+sources.VSS = [["M9", 52.8, 23.3], ["M9", 52.8, 63.3], ["M9", 52.8, 103.3], ["M9", 52.8, 143.3], ["M9", 52.8, 183.3], ["M9", 52.8, 223.3], ["M9", 52.8, 263.3], ["M9", 52.8, 303.3], ["M9", 52.8, 343.3], ["M9", 132.8, 23.3], ["M9", 132.8, 63.3], ["M9", 132.8, 103.3], ["M9", 132.8, 143.3], ["M9", 132.8, 183.3], ["M9", 132.8, 223.3], ["M9", 132.8, 263.3], ["M9", 132.8, 303.3], ["M9", 132.8, 343.3], ["M9", 212.8, 23.3], ["M9", 212.8, 63.3], ["M9", 212.8, 103.3], ["M9", 212.8, 143.3], ["M9", 212.8, 183.3], ["M9", 212.8, 223.3], ["M9", 212.8, 263.3], ["M9", 212.8, 303.3], ["M9", 212.8, 343.3], ["M9", 292.8, 23.3], ["M9", 292.8, 63.3], ["M9", 292.8, 103.3], ["M9", 292.8, 143.3], ["M9", 292.8, 183.3], ["M9", 292.8, 223.3], ["M9", 292.8, 263.3], ["M9", 292.8, 303.3], ["M9", 292.8, 343.3], ["M9", 372.8, 23.3], ["M9", 372.8, 63.3], ["M9", 372.8, 103.3], ["M9", 372.8, 143.3], ["M9", 372.8, 183.3], ["M9", 372.8, 223.3], ["M9", 372.8, 263.3], ["M9", 372.8, 303.3], ["M9", 372.8, 343.3]]
