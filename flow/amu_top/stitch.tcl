@@ -102,3 +102,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "stitch: chain $chain has [expr {$last - $first + 1}] top flops and [llength $banks] bank segments"
 }
 close $order_file
+
+# Remove buffers that the restitching cut off
+# Placement may have buffered a scan port's old load before the chains were stitched, and such a
+# buffer is left with no driver or no load once the port and the bank pin are moved.
+set removed 1
+set total_removed 0
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "BUF*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+      continue
+    }
+    set driven 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driven 1
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set driven 1
+        }
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loaded [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+      }
+    }
+    if {!$driven || !$loaded} {
+      puts "stitch: removing cut-off buffer [$inst getName]"
+      odb::dbInst_destroy $inst
+      incr removed
+      incr total_removed
+    }
+  }
+}
+puts "stitch: removed $total_removed cut-off buffers"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
