@@ -31,10 +31,15 @@ from = ["fab_rst_n"]
 reason = "the reset input is asynchronous to fab_clk and passes a two-stage synchronizer on both edges"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank0/scan_in[0]" = 0, "u_bank0/scan_in[1]" = 0, "u_bank0/scan_in[2]" = 0, "u_bank0/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+reason = "scan flops are swapped in and stitched by the layout flow after the floorplan; the stitch puts the top's own segment ahead of bank 0, so bank 0's scan inputs, which the RTL ties to the ports and which only scan shift reads, are held for the functional comparison"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize*", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the interface specification ignores the byte address bits and the transfer size, only the high bit of the transfer type tells an active transfer, and no writable register is wider than 16 bits"
 
 # Supply bumps on M9, the same points as flow/amu_top/bumps.txt, which the grid is built to
 [power]
