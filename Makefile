@@ -36,6 +36,7 @@ help:
 	@echo "make check-own-faults each own check on its bad input"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
+	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics and constraints of both levels"
 
 lock:
 	signoff lock
@@ -79,3 +80,17 @@ signoff: bank_routed top_routed
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks passed"
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: bank_routed top_routed
+	mkdir -p $(HANDOFF)/amu_bank $(HANDOFF)/amu_top
+	cp build/amu_bank/final/amu_bank.gds build/amu_bank/final/amu_bank.v build/amu_bank/final/amu_bank.spef \
+	  build/amu_bank/final/amu_bank.sdc build/amu_bank/abstract/amu_bank.lef build/amu_bank/abstract/amu_bank_*.lib \
+	  $(HANDOFF)/amu_bank/
+	cp build/amu_top/final/amu_top.gds build/amu_top/final/amu_top.v build/amu_top/final/amu_top.spef \
+	  build/amu_top/final/amu_top.sdc constraints/amu_top_func.sdc constraints/amu_top_shift.sdc \
+	  constraints/amu_top_common.sdc constraints/margins.sdc build/amu_top/reports/flat_timing_*.rpt $(HANDOFF)/amu_top/
+	@echo "handoff: views in $(HANDOFF)"

@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+Linaria-AMU is delivered as one hard macro, ``amu_top``, with its eight
+``amu_bank`` partitions inside. You place it with its request and response
+ports facing the ingress tiles on the south edge and its AHB port on the north
+edge. This page gives what you need to place, connect, time and power it. The
+behaviour at the ports is in the interface specification.
+
+Views
+-----
+
+``make handoff`` builds both levels from the sources and collects their views
+in ``build/handoff``.
+
+===========================  ==============================================
+File                         Content
+===========================  ==============================================
+``amu_top/amu_top.gds``      the top with the eight banks merged in
+``amu_top/amu_top.v``        final netlist, banks as instances
+``amu_top/amu_top.spef``     extracted parasitics of the top
+``amu_top/*.sdc``            constraints by mode (func, shift)
+``amu_top/flat_timing_*``    flat timing across both levels, SS and FF
+``amu_bank/amu_bank.lef``    the bank abstract, one for both orientations
+``amu_bank/amu_bank_*.lib``  bank timing views, slow, typical and fast
+``amu_bank/amu_bank.gds``    the bank layout
+``amu_bank/amu_bank.v``      the bank's final netlist
+``amu_bank/amu_bank.spef``   the bank's parasitics
+===========================  ==============================================
+
+The register files (``fakeregfile_128x64``) are abstracts with a typical view
+only, so every timing figure that passes through them is an estimate.
+
+Floorplan
+---------
+
+The die is 397.0 x 375.8 um. Signals use M1 to M7, and M8 and M9 carry power
+only. Every request and response pin (``reqP_*``, ``rspP_*``) is on the south
+edge, with ``fab_clk``, ``fab_rst_n`` and the scan ports, and the AHB pins are
+on the north edge.
+
+Clock and timing
+----------------
+
+``fab_clk`` runs at 1.111 ns in functional mode and 10 ns in scan shift. The
+block's clock insertion, from the ``fab_clk`` port to every flop and SRAM
+clock pin, measured flat at SS, is 391 to 425 ps, under the 590 ps that the
+neighbouring port tiles balance to. The port budgets are counted from the
+mean clock arrival at the port registers:
+
+==================================  =================  ==================
+Ports                               Input delay (ps)   Output delay (ps)
+==================================  =================  ==================
+``reqP_*``, ``rspP_*``              555                555
+``ahb_*``                           445                445
+every other port, functional mode   555                555
+every port, scan shift              5000               5000
+==================================  =================  ==================
+
+Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the
+constraints. ``fab_rst_n`` is asynchronous and only feeds the reset
+synchronizer, which takes both of its edges.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The grid is fed at bumps on M9 at a
+40 um pitch, with the nets alternating by column (each supply has a bump every
+80 um across and 40 um up), at the points listed in
+``flow/amu_top/bumps.txt``. Static IR drop is budgeted at 2.0% in the top and
+1.0% in each bank. Each register file is counted as 1.2 mW.
+
+Reset and test
+--------------
+
+Hold ``fab_rst_n`` low for at least 160 ``fab_clk`` cycles with the clock
+running, and apply such a reset after every scan shift, which overwrites the
+memories. The scan chains run from ``scan_in[i]`` through the top's own flops
+and banks 0 to 7 to ``scan_out[i]``, about 11,550 flops each. ``scan_en`` must
+be low in functional mode.
