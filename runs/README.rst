@@ -73,3 +73,39 @@ sign-off's record check holds later runs within 2% of it.
      - 37,743 placed
      - 94,075 with the banks
      - :doc:`first_placement`
+   * - 3
+     - 6a9a4a2
+     - amu_bank
+     - routed, signed off (SIGNOFF PASS)
+     - +141 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 20,178 and 9 macros
+     - 3,361 of cells, 10,148 core
+     - :doc:`routed_bank`, ``signoff_amu_bank.txt``
+   * - 4
+     - 24043df
+     - amu_top
+     - routed, flat timing
+     - +6.3 (flat, extracted)
+     - 0
+     - +6.7 (flat)
+     - 41 edges over the reserve at global route
+     - 0
+     - 38,544 and 8 banks
+     - 149,211 die (397.0 x 375.8 um)
+     - :doc:`routed_top`
+   * - 5
+     - a8fbbf4
+     - amu_top
+     - routed, flat timing
+     - +18.8 (flat, extracted)
+     - 0
+     - +6.7 (flat)
+     - 29 tracks over the reserve, no edge short
+     - 0
+     - 38,744 and 8 banks
+     - 149,211 die (397.0 x 375.8 um)
+     - :doc:`routed_top`

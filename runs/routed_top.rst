@@ -43,3 +43,38 @@ Clock insertion, flat        391.0 to 425.1 ps (cap 590 ps), skew 34.1 ps
 
 The top's logic still sits in the spine rather than in the south block, which
 stays nearly empty. Not run at this stage: DRC, LVS and IR drop of the top.
+
+First sign-off run
+------------------
+
+A whole sign-off run of this layout was stopped after 17 of its checks, once
+it had shown three faults. Every check that had finished passed except these:
+
+::
+
+   FAIL  structure  fail unread_input: 22 unread inputs not listed: ahb_haddr[0], ahb_haddr[1], ahb_hsize[0] ...
+                    fail undriven: 4 undriven nets and pins: rebuffer30.A, rebuffer31.A, rebuffer32.A, rebuffer33.A
+   FAIL  equiv      fail macros: 4 of 1536 macro inputs differ from the synthesised netlist: u_bank0/scan_in[0] ...
+   FAIL  rtl        fail macros: 4 of 1536 macro inputs differ from the RTL: u_bank0/scan_in[0] ...
+
+Timing-driven placement had buffered each scan port's load, bank 0's scan
+input, before the chains were stitched. The stitch moved the port to the
+first top flop and bank 0's input to the last, which left those buffers
+without a driver or a load. The stitch now removes such buffers (42 of them).
+The unread AHB inputs are the bits that the interface specification ignores,
+and are listed with that reason. Bank 0's scan inputs differ from the RTL
+because the top's own segment is stitched ahead of bank 0, as the plan orders
+the chains. Only scan shift reads them, so the functional comparison holds
+them at 0.
+
+The checks that passed in that run were lock, size, design, bench, coverage,
+gatesim, grid, lvs, placement, power, macros, crossings, parasitics,
+electrical, slack, corners and mutants.
+
+Rebuilt top
+-----------
+
+The top was rebuilt from its floorplan with the stitch fix (commit a8fbbf4).
+The router again left no violation. Flat timing with both levels' parasitics
+gives setup +18.8 ps at SS and hold +6.7 ps at FF, and the worst hold path
+out of a bank has 40.2 ps.
