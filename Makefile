@@ -22,7 +22,7 @@ SIGNOFF_FUNCTION := lock,design,bench
 
 help:
 	@echo "make bench            testbench on the RTL through sign-off, both levels"
-	@echo "make mutants          mutation run of the testbench at the top"
+	@echo "make mutants          mutation and coverage runs of the testbench at the top"
 	@echo "make synth            synthesis of both levels"
 	@echo "make bank_layout      bank floorplan and placement"
 	@echo "make top_layout       top floorplan and placement"
@@ -48,7 +48,7 @@ bench:
 	done
 
 mutants:
-	signoff run signoff/amu_top.toml --only lock,design,bench,mutants --out build/signoff/amu_top.mutants
+	signoff run signoff/amu_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top.mutants
 
 early: synth-top bank_detail_place
 	signoff run signoff/amu_bank.toml --early build/amu_bank/layout/8_detail_place.def

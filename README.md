@@ -20,7 +20,13 @@ SIGNOFF PASS at commit 6a9a4a2 (excerpt in
 [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt)). The top `amu_top`
 is routed with flat timing met, and is **not signed off**. Its open items
 are listed in [signoff/pending](signoff/pending) with their figures. The
-design as a whole is therefore not signed off. RTL is not frozen yet.
+design as a whole is therefore not signed off.
+
+RTL is frozen at commit 504b8d2. Any later RTL change needs a reason from a
+report, a review or a failing test. The bank outline that 53% utilization
+gives from the synthesized area (2,851 um2 of cells with every flop counted as
+its scan twin, plus 2,528 um2 of register files) is a die of 166.320 x
+66.960 um (11,137 um2) with a core of 162.432 x 62.640 um (10,148 um2).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -81,7 +87,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the lock files, runs the testbench and the mutants through sign-off,
+It checks the lock files, runs the testbench, coverage and the mutants through sign-off,
 synthesizes and places the bank (stopping on an unmatched constraint, an
 unconstrained endpoint, an illegal macro or an open supply), proves the bank
 netlist equal to its RTL, runs sign-off's early checks on both levels, holds
