@@ -11,15 +11,18 @@ and runs on one clock, `fab_clk`, at 0.9 GHz.
 ![Routed top level](doc/images/amu_top_routed.png)
 
 The picture shows the routed top, the eight banks in two columns around the
-spine, from commit 24043df.
+spine, from commit a8fbbf4.
 
 ## Status
 
 The bank partition `amu_bank` is **signed off**: a whole sign-off run gave
 SIGNOFF PASS at commit 6a9a4a2 (excerpt in
 [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt)). The top `amu_top`
-is routed with flat timing met, and is **not signed off**. Its open items
-are listed in [signoff/pending](signoff/pending) with their figures. The
+is routed and **not signed off**: its whole sign-off run at commit a8fbbf4
+passed 28 checks and failed static IR drop (8.3% on VDD and 10.5% on VSS
+against 2.0%) and the record, which has no row for the top yet (excerpt in
+[runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). The open items are
+listed in [signoff/pending](signoff/pending) with their figures and causes. The
 design as a whole is therefore not signed off.
 
 RTL is frozen at commit 504b8d2. Any later RTL change needs a reason from a
@@ -31,15 +34,16 @@ its scan twin, plus 2,528 um2 of register files) is a die of 166.320 x
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
 | Clock, bank | 0.9 GHz at SS, hold at SS and FF | setup +141 ps, hold +6.4 ps (sign-off, extracted) | run 3, 6a9a4a2 |
-| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | setup +6.3 ps, hold +6.7 ps (own flat timing, extracted) | run 4, 24043df |
+| Clock, top | 0.9 GHz at SS, hold at SS and FF | setup +18.3 ps, hold +7.9 ps (sign-off, bank by its views) | top sign-off, a8fbbf4 |
+| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | setup +18.8 ps, hold +6.7 ps (own flat timing, extracted) | run 5, a8fbbf4 |
 | Throughput | 4 atomics per cycle (3.6 G/s) | 4.000 per cycle | bench `test=workload`, 6a9a4a2 |
 | Latency, every bank | at most 12 cycles, equal | 9 cycles for all eight banks | bench `test=latency`, 6a9a4a2 |
 | Uniform random throughput | reported | 3.28 per cycle | bench `test=random`, 6a9a4a2 |
-| Clock insertion, flat | 590 ps max | 391 to 425 ps, skew 34 ps | own check, run 4, 24043df |
+| Clock insertion, flat | 590 ps max | 391.9 to 429.8 ps, skew 37.8 ps | own check, run 5, a8fbbf4 |
 | Partition utilization | 53% at RTL freeze | outline at 53% of the synthesized area; 58.0% routed | run 3, 6a9a4a2 |
-| Channel width | 12 um max | 10.8 um | own check, run 4, 24043df |
-| SLVT share | 35% of cells max | 0.8% (bank 0%, top 4.0%) | own check, run 4, 24043df |
-| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | bank 0.22%; top not measured yet | run 3, 6a9a4a2 |
+| Channel width | 12 um max | 10.8 um | own check, run 5, a8fbbf4 |
+| SLVT share | 35% of cells max | 0.8% (bank 0%, top 4.2%) | own check, run 5, a8fbbf4 |
+| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | bank 0.22%; top 8.3% VDD and 10.5% VSS, **not met** | run 3, 6a9a4a2; top sign-off, a8fbbf4 |
 | Setup / hold uncertainty | 35 ps / 10 ps | in every constraint file | |
 
 Figures that rest on the register file's typical-only timing view are
