@@ -78,3 +78,30 @@ The top was rebuilt from its floorplan with the stitch fix (commit a8fbbf4).
 The router again left no violation. Flat timing with both levels' parasitics
 gives setup +18.8 ps at SS and hold +6.7 ps at FF, and the worst hold path
 out of a bank has 40.2 ps.
+
+Second sign-off run
+-------------------
+
+The whole sign-off run of the rebuilt top passed 28 checks, among them
+structure, equiv, rtl, slack (setup +18.3 ps, hold +7.9 ps), clocks, drc,
+lvs, routing, mutants, coverage and levels. It failed two:
+
+::
+
+   FAIL  ir      fail drop/VDD: 8.2901 % (at most 2), 58 mV at u_bank5 (311.688, 241.224)
+                 fail drop/VSS: 10.541 % (at most 2), 73.8 mV at u_bank4 (85.32, 240.84)
+   ERROR record  runs/signoff.csv has no row for amu_top
+
+The block draws 499 mW on 0.149 mm2, about 3.3 W/mm2. The bumps stand on a
+40 um grid with the supplies alternating by column, so each supply has a bump
+only every 80 um across, and each bump feeds one point of a 1.6 um M9 strap.
+The earlier estimate of 1.9%, from the layout tool's own analysis with a flat
+26 mW per bank, understated both the bank power and the M9 resistance that
+sign-off uses. The next step is a denser bump plan, with both supplies in
+every column, wider M8 and M9 straps, and source points spread over each
+bump's pad. Both items stand in ``signoff/pending``.
+
+The own checks passed on this layout: scan shift through all four chains of
+11,551 to 11,560 flops, the four-state reset run, the targets (SLVT 0.8%,
+channels 10.8 um, pin sides, orientation, rows) and the flat insertion delay
+of 391.9 to 429.8 ps.
