@@ -24,3 +24,10 @@ name = ["fab_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 166.320 x 66.960 um, the die that 53% utilization
+# gives from the synthesized cells (scan flops counted) and the nine register files
+[[goal]]
+figure = "die_area_um2"
+min = 11130
+max = 11140
