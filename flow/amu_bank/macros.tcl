@@ -41,12 +41,49 @@ proc snap {value} {
   return [expr {$core_left + floor(($value - $core_left) / 0.054) * 0.054}]
 }
 
+# Find the pin column of the macro and the M5 tracks
+set master [[lindex [macro_instances] 0] getMaster]
+set pin_left ""
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {$pin_left eq "" || [$geometry xMin] < $pin_left} {
+        set pin_left [$geometry xMin]
+        set pin_right [$geometry xMax]
+      }
+    }
+  }
+}
+set master_width [$master getWidth]
+set track_layer [[[ord::get_db] getTech] findLayer $pin_via_layer]
+lassign [[$block findTrackGrid $track_layer] getGridPatternX 0] track_origin track_count track_step
+
+# Move a macro west by less than one track, so that its pin column lies midway between two M5 tracks.
+# The pins are 24 nm squares whose supply stripes start 24 nm inside the macro. A via pad dropped on a pin
+# from a track that crosses it breaks spacing to a stripe, so no track may cross a pin, and the router then
+# reaches every pin on M4 from the channel.
+proc align_pins {x orientation} {
+  global dbu pin_left pin_right master_width track_origin track_step
+  set origin [expr {round($x * $dbu)}]
+  if {$orientation eq "MY"} {
+    set centre [expr {$origin + $master_width - ($pin_left + $pin_right) / 2}]
+  } else {
+    set centre [expr {$origin + ($pin_left + $pin_right) / 2}]
+  }
+  set wanted [expr {$centre - $track_step / 2}]
+  set shift [expr {($wanted - $track_origin) % $track_step}]
+  return [expr {double($origin - $shift) / $dbu}]
+}
+
 # Stand every macro on the south core edge
 set macro_width [expr {[[$lock getMaster] getWidth] / double($dbu)}]
 set macro_y $core_bottom
 
 # Put the lock table beside the input stage with its pins to the west
-set lock_x [snap [expr {$core_left + $input_stage_width}]]
+set lock_x [align_pins [snap [expr {$core_left + $input_stage_width}]] R0]
 place_macro -macro_name [$lock getName] -location [list $lock_x $macro_y] -orientation R0
 puts [format "macro %-40s R0 %8.3f %8.3f" [$lock getName] $lock_x $macro_y]
 set channels [list [list [expr {$lock_x - $pin_channel / 2}] $lock_x]]
@@ -56,8 +93,8 @@ set pair_width [expr {2 * $macro_width + $pin_channel}]
 set back_gap [expr {2 * $macro_halo}]
 set x [expr {$core_right - 4 * $pair_width - 3 * $back_gap}]
 foreach {west east} $data {
-  set west_x [snap $x]
-  set east_x [snap [expr {$x + $macro_width + $pin_channel}]]
+  set west_x [align_pins [snap $x] MY]
+  set east_x [align_pins [snap [expr {$x + $macro_width + $pin_channel}]] R0]
   place_macro -macro_name [$west getName] -location [list $west_x $macro_y] -orientation MY
   place_macro -macro_name [$east getName] -location [list $east_x $macro_y] -orientation R0
   lappend channels [list [expr {$west_x + $macro_width}] $east_x]
