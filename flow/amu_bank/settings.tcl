@@ -58,7 +58,8 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Repair, in ps
 set setup_margin 10
-set hold_margin 10
+# Hold repair aims 20 ps clear, since sign-off read hold up to 7 ps below the flow's estimate
+set hold_margin 20
 set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 50
 

@@ -13,6 +13,7 @@ report_corners tree
 repair_design
 
 # Repair setup at SS in the functional mode, then hold at both corners
+# Both margins cover what sign-off and flat timing were seen to lose against the flow's estimate.
 # The delay cells are freed for hold alone, since one of them stands for two or three buffers.
 functional_mode 1
 repair_timing -setup -setup_margin 30
@@ -20,7 +21,7 @@ functional_mode 0
 report_corners setup
 set hold_cells {HB*xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 set_dont_use $hold_cells
 report_corners hold
 
