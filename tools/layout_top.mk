@@ -120,7 +120,7 @@ top_flat_timing: top_finish
 	  scripts/stage.py --stamp $(TOP_LAYOUT)/flat_timing_$$corner.stamp \
 	    --inputs flow/amu_top/flat_timing.tcl $(TOP_MODE_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
 	    $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef $(TOP_BANK_FINAL)/amu_bank.v $(TOP_BANK_FINAL)/amu_bank.spef \
-	    --outputs $(TOP_REPORTS)/flat_timing_$$corner.rpt \
+	    --outputs $(TOP_REPORTS)/flat_timing_$$corner.rpt $(TOP_REPORTS)/flat_outside_$$corner.csv \
 	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) BANK_FINAL=$(TOP_BANK_FINAL) \
 	    REPORTS_DIR=$(TOP_REPORTS) MODE_SDC=$(TOP_MODE_SDC) FLAT_CORNER=$$corner \
 	    $(TOP_TIMING_TOOL) -no_init -no_splash -threads 4 -exit flow/amu_top/flat_timing.tcl || exit 1; \
@@ -134,4 +134,42 @@ top_routed_picture: top_finish
 	  openroad -no_init -no_splash -threads 4 -gui -exit flow/amu_top/routed_picture.tcl
 	$(PYTHON_EXE) flow/amu_top/shrink_picture.py $(TOP_LAYOUT)/routed_picture.png doc/images/amu_top_routed.png
 
-top_routed: top_gds top_flat_timing top_routed_picture top_drop
+# Timing views of the routed top, one corner a session, and its abstract
+TOP_VIEWS ?= build/amu_top/abstract
+TOP_CORNERS := slow typical fast
+.PHONY: top_views top_abstract top_port_timing
+top_views: top_finish bank_views
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_CORNERS); do \
+	  scripts/stage.py --stamp $(TOP_VIEWS)/views_$$corner.stamp \
+	    --inputs flow/amu_top/views.tcl $(TOP_MODE_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
+	    $(TOP_FINAL)/amu_top.odb $(TOP_FINAL)/amu_top.spef $(TOP_BANK_ABSTRACT)/amu_bank_$$corner.lib \
+	    --outputs $(TOP_VIEWS)/amu_top_$$corner.lib \
+	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) VIEW_DIR=$(TOP_VIEWS) \
+	    BANK_VIEW_DIR=$(TOP_BANK_ABSTRACT) MODE_SDC=$(TOP_MODE_SDC) VIEW_CORNER=$$corner \
+	    $(TOP_LAYPNR) -log $(TOP_VIEWS)/views_$$corner.log flow/amu_top/views.tcl || exit 1; \
+	done
+
+top_abstract: top_finish
+	mkdir -p $(TOP_VIEWS)
+	scripts/stage.py --stamp $(TOP_VIEWS)/abstract.stamp \
+	  --inputs flow/amu_top/abstract.tcl $(TOP_FINAL)/amu_top.odb \
+	  --outputs $(TOP_VIEWS)/amu_top.lef \
+	  -- env FINAL_DIR=$(TOP_FINAL) VIEW_DIR=$(TOP_VIEWS) \
+	  $(TOP_LAYPNR) -log $(TOP_VIEWS)/abstract.log flow/amu_top/abstract.tcl
+
+# The slow view against flat timing at every request, response and AHB port
+top_port_timing: top_views
+	for side in flat model; do \
+	  scripts/stage.py --stamp $(TOP_VIEWS)/port_timing_$$side.stamp \
+	    --inputs flow/amu_top/port_timing.tcl $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef \
+	    $(TOP_BANK_FINAL)/amu_bank.v $(TOP_BANK_FINAL)/amu_bank.spef $(TOP_VIEWS)/amu_top_slow.lib \
+	    --outputs $(TOP_REPORTS)/port_timing_$$side.csv \
+	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) BANK_FINAL=$(TOP_BANK_FINAL) VIEW_DIR=$(TOP_VIEWS) \
+	    PORT_SIDE=$$side PORT_TIMING=$(TOP_REPORTS)/port_timing_$$side.csv \
+	    $(TOP_TIMING_TOOL) -no_init -no_splash -threads 4 -exit flow/amu_top/port_timing.tcl || exit 1; \
+	done
+	python3 scripts/compare_port_timing.py $(TOP_REPORTS)/port_timing_flat.csv $(TOP_REPORTS)/port_timing_model.csv \
+	  --report $(TOP_REPORTS)/view_against_flat.rpt
+
+top_routed: top_gds top_flat_timing top_routed_picture top_drop top_views top_abstract top_port_timing
