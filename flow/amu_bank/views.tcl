@@ -20,7 +20,7 @@ foreach path [glob [file dirname $sdc_file]/*.sdc] {
   set input [open $path]
   set output [open $view_sdc_dir/[file tail $path] w]
   foreach line [split [read $input] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
+    if {![regexp {^(set_driving_cell|set_clock_uncertainty)} [string trim $line]]} {
       puts $output $line
     }
   }

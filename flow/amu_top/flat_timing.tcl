@@ -94,6 +94,7 @@ foreach {label pins} [list into $inputs out_of $outputs] {
 set period [get_property [get_clocks fab_clk] period]
 set uncertainty [expr {$corner eq "slow" ? 35.0 : 10.0}]
 set groups {}
+set bank_groups {}
 set untimed {}
 foreach bank $banks {
   set arrivals {}
@@ -144,6 +145,10 @@ foreach bank $banks {
     if {![dict exists $groups $key] || [tcl::mathfunc::$worse $outside [lindex [dict get $groups $key] 0]] == $outside} {
       dict set groups $key [list $outside [get_full_name $pin]]
     }
+    set key [list $bank $direction $group]
+    if {![dict exists $bank_groups $key] || [tcl::mathfunc::$worse $outside [dict get $bank_groups $key]] == $outside} {
+      dict set bank_groups $key $outside
+    }
   }
 }
 set channel [open $report a]
@@ -158,6 +163,14 @@ dict for {group count} $untimed {
   set line "flat-timing: $count $group pins carry no timed path in this mode"
   puts $line
   puts $channel $line
+}
+close $channel
+
+# Write the figure of each port group at each bank, for the budgets of the hand-off
+set channel [open $reports/flat_outside_$corner.csv w]
+puts $channel "bank,direction,group,outside_ps"
+dict for {key outside} $bank_groups {
+  puts $channel [format "%s,%.1f" [join $key ,] $outside]
 }
 close $channel
 
