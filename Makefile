@@ -36,7 +36,8 @@ help:
 	@echo "make check-own-faults each own check on its bad input"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
-	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics and constraints of both levels"
+	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics, constraints and budgets of both levels"
+	@echo "make release          sign-off's release bars on the last build of both levels"
 
 lock:
 	signoff lock
@@ -73,27 +74,42 @@ own-checks:
 	echo "own-checks: every check passed"
 
 # Both levels from the sources to GDS, then sign-off and the own checks
+# SIGNOFF_ARGS=--record writes the figures that later runs are held to.
 signoff: bank_routed top_routed
 	@failed=""; \
-	signoff run signoff/amu_bank.toml || failed="$$failed amu_bank"; \
-	signoff run signoff/amu_top.toml || failed="$$failed amu_top"; \
+	signoff run signoff/amu_bank.toml $(SIGNOFF_ARGS) || failed="$$failed amu_bank"; \
+	signoff run signoff/amu_top.toml $(SIGNOFF_ARGS) || failed="$$failed amu_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks passed"
+
+# The release bars on the build of the last make signoff, with nothing open
+.PHONY: release
+release:
+	signoff run signoff/amu_bank.toml --release --out build/signoff/amu_bank.release
+	signoff run signoff/amu_top.toml --release --out build/signoff/amu_top.release
 
 # Hand-off views of both levels
 HANDOFF = build/handoff
 
 .PHONY: handoff
 handoff: bank_routed top_routed
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/amu_bank $(HANDOFF)/amu_top
 	cp build/amu_bank/final/amu_bank.gds build/amu_bank/final/amu_bank.v build/amu_bank/final/amu_bank.spef \
-	  build/amu_bank/final/amu_bank.sdc build/amu_bank/abstract/amu_bank.lef build/amu_bank/abstract/amu_bank_*.lib \
+	  build/amu_bank/abstract/amu_bank.lef build/amu_bank/abstract/amu_bank_*.lib \
 	  constraints/amu_bank_func.sdc constraints/amu_bank_shift.sdc constraints/amu_bank_common.sdc \
 	  constraints/margins.sdc $(HANDOFF)/amu_bank/
 	cp build/amu_top/final/amu_top.gds build/amu_top/final/amu_top.v build/amu_top/final/amu_top.spef \
-	  build/amu_top/final/amu_top.sdc constraints/amu_top_func.sdc constraints/amu_top_shift.sdc \
-	  constraints/amu_top_common.sdc constraints/margins.sdc build/amu_top/reports/flat_timing_*.rpt $(HANDOFF)/amu_top/
+	  build/amu_top/abstract/amu_top.lef build/amu_top/abstract/amu_top_*.lib \
+	  constraints/amu_top_func.sdc constraints/amu_top_shift.sdc constraints/amu_top_common.sdc constraints/margins.sdc \
+	  build/amu_top/reports/flat_timing_*.rpt build/amu_top/reports/view_against_flat.rpt $(HANDOFF)/amu_top/
+
+	# Write the budgets of both levels beside the top's flat share at each bank
+	$(PYTHON) scripts/budgets.py --bank-sdc constraints/amu_bank_common.sdc \
+	  --top-sdc func=constraints/amu_top_func.sdc shift=constraints/amu_top_shift.sdc \
+	  --slow build/amu_top/reports/flat_outside_slow.csv --fast build/amu_top/reports/flat_outside_fast.csv \
+	  --def build/amu_top/final/amu_top.def --out $(HANDOFF)/budgets.txt
 
 	# Add the insertion-delay report and the testbench's latency of each bank
 	$(MAKE) --no-print-directory insertion-delay $(FINAL_CHECKS)
@@ -102,4 +118,7 @@ handoff: bank_routed top_routed
 	grep -E "^latency bank|FIGURE latency" "build/signoff/amu_top.handoff/bench/run.test=latency.log" \
 	  > $(HANDOFF)/amu_top/latency_per_bank.txt
 	test $$(grep -c "^latency bank" $(HANDOFF)/amu_top/latency_per_bank.txt) -eq 8
+
+	# Hold the folder to the file table of the integration notes
+	$(PYTHON) scripts/check_handoff.py --notes doc/integration.rst --handoff $(HANDOFF)
 	@echo "handoff: views in $(HANDOFF)"

@@ -94,6 +94,9 @@ check-own-faults:
 	$(call expect_failure,power_sources,$(PYTHON) scripts/power_sources.py \
 	  $(CASES)/amu_top_bump_points_one_moved.txt signoff/amu_top.toml,\
 	  'power sources: 1 feed points')
+	$(call expect_failure,check_handoff,$(PYTHON) scripts/check_handoff.py \
+	  --notes $(CASES)/handoff_one_view_missing/integration.rst --handoff $(CASES)/handoff_one_view_missing/handoff,\
+	  'hand-off file: amu_top/amu_top_\*.lib is listed but missing')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank
