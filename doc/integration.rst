@@ -11,28 +11,61 @@ Views
 -----
 
 ``make handoff`` builds both levels from the sources and collects their views
-in ``build/handoff``.
+in ``build/handoff``. It fails if a file of this table is missing or empty, or
+if the folder holds a file that the table does not list.
 
-===================================  ==================================================================================
-File                                 Content
-===================================  ==================================================================================
-``amu_top/amu_top.gds``              the top with the eight banks merged in
-``amu_top/amu_top.v``                final netlist, banks as instances
-``amu_top/amu_top.spef``             extracted parasitics of the top
-``amu_top/*.sdc``                    constraints by mode (func, shift)
-``amu_top/flat_timing_*``            flat timing across both levels, SS and FF, with the top's share of every bank port
-``amu_top/insertion_delay_top.rpt``  flat clock insertion to every flop and SRAM clock pin
-``amu_top/latency_per_bank.txt``     the testbench's uncontended latency of each bank
-``amu_bank/amu_bank.lef``            the bank abstract, one for both orientations
-``amu_bank/amu_bank_*.lib``          bank timing views, slow, typical and fast
-``amu_bank/amu_bank.gds``            the bank layout
-``amu_bank/amu_bank.v``              the bank's final netlist
-``amu_bank/amu_bank.spef``           the bank's parasitics
-``amu_bank/*.sdc``                   the bank's constraints by mode, with its port budgets
-===================================  ==================================================================================
+======================================  ==================================================================================
+File                                    Content
+======================================  ==================================================================================
+``budgets.txt``                         port budgets of the bank by port group, beside the top's flat share at each of the
+                                        eight placements, and the top's port budgets by mode
+``amu_top/amu_top.lef``                 the top abstract: outline, signal pins, obstructions on M1 to M7, supply pins on
+                                        M8 and M9
+``amu_top/amu_top_*.lib``               top timing views, slow, typical and fast
+``amu_top/amu_top.gds``                 the top with the eight banks merged in
+``amu_top/amu_top.v``                   final netlist, banks as instances
+``amu_top/amu_top.spef``                extracted parasitics of the top
+``amu_top/*.sdc``                       constraints by mode (func, shift)
+``amu_top/flat_timing_*``               flat timing across both levels, setup at SS and hold at FF, with the top's share of
+                                        every bank port
+``amu_top/view_against_flat.rpt``       the slow top view against flat timing at every request, response and AHB port
+``amu_top/insertion_delay_top.rpt``     flat clock insertion to every flop and SRAM clock pin
+``amu_top/latency_per_bank.txt``        the testbench's uncontended latency of each bank
+``amu_bank/amu_bank.lef``               the bank abstract, one for both orientations
+``amu_bank/amu_bank_*.lib``             bank timing views, slow, typical and fast
+``amu_bank/amu_bank.gds``               the bank layout
+``amu_bank/amu_bank.v``                 the bank's final netlist
+``amu_bank/amu_bank.spef``              the bank's parasitics
+``amu_bank/*.sdc``                      the bank's constraints by mode, with its port budgets
+======================================  ==================================================================================
 
-The register files (``fakeregfile_128x64``) are abstracts with a typical view
-only, so every timing figure that passes through them is an estimate.
+The register files (``fakeregfile_128x64``) have a typical timing view only.
+It is derated by 10% at every corner, and every figure that passes through a
+register file is an estimate: the bank's and the top's timing views, the flat
+timing reports, the insertion delay (the SRAM clock pins are sinks of the
+tree), the budgets' flat shares of the response link, and the power of each
+bank.
+
+How the top's views are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing view is written from the routed top in a session of its own, with
+only that corner's cell libraries and the bank's view of the same corner
+loaded, so no corner's delays leak into another's view. The top's extracted
+parasitics are read, and the functional constraints are read without their
+``set_driving_cell`` lines, because the model would otherwise count the clock
+port's driver into every arc. You add your own drivers and loads. The bank
+views are made the same way from the routed bank.
+
+The slow view is checked against flat timing: every request, response and AHB
+port is timed both ways against an ideal clock edge at the port, with no
+outside delay, and ``view_against_flat.rpt`` gives each port group's worst
+requirement both ways and the largest difference at any one port.
+
+The abstract blocks M1 to M7 over the whole die, with the signal pins on its
+edges, and lists the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins. M8 and M9
+carry nothing else, so you can route over the block only where those straps
+leave room, and you connect supplies from your M9 bumps or your own M9 straps.
 
 Floorplan
 ---------
@@ -77,7 +110,11 @@ the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
 Each M6 supply pin of the bank abstract is listed as one piece for each M5
 strap of its net in the bank (87 pieces a strap). A drop analysis that draws
 a block's current at the middle of each supply pin shape then spreads it along
-the strap, as the bank does.
+the strap, as the bank does. The pieces meet end to end over one strap, so
+the top's grid gives every crossing of an M7 strap with a bank supply pin the
+full via array of the crossing (4 x 7 cuts), wherever the piece boundaries
+fall. If you build your own grid over a bank, size those vias from the whole
+crossing in the same way.
 
 Reset and test
 --------------

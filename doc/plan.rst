@@ -160,6 +160,37 @@ about 36 ps at FF, so each register that drives an SRAM pin directly needs
 about 30 ps of hold delay. That is inserted as buffers on the address, enable
 and mask nets, away from the B3 data path.
 
+The layout flow repairs setup at SS and hold at FF with margins above the
+uncertainty. Each margin covers what sign-off and flat timing were seen to
+lose against the flow's own estimate at its last repair (run 9, global route):
+
+=====  =====  =========  ===============  ========  =========  ===========
+Level  Check  Flow (ps)  Flow, extracted  Sign-off  Loss (ps)  Margin (ps)
+=====  =====  =========  ===============  ========  =========  ===========
+top    setup  +31.1      +23.9            +17.9     13.2       30
+bank   setup  +33.6      +37.9            +61.4     none       10
+top    hold   +10.0      +5.9             +3.4      6.6        20
+bank   hold   +10.3      +9.3             +7.6      2.7        20
+=====  =====  =========  ===============  ========  =========  ===========
+
+Flat timing across both levels read +22.0 ps of setup and +8.7 ps of hold in
+the same run.
+
+The top's setup margin was set to 30 ps when flat timing first read 10 ps
+worse than the flow on two port paths. The hold margin is the larger loss
+above, 6.6 ps, rounded up to 10 ps and added to the 10 ps that the repair
+aimed at before, so 20 ps at both levels.
+
+The first layout with it (run 10) kept 16.7 ps of hold in the bank at
+sign-off, but the top's flow read 5.1 ps after extraction, on paths from the
+bank's response registers into the top's response buffers. The global-route
+estimate puts the clock at the bank pins 30 ps later at FF than extraction
+does (172.7 against 142.4 ps), because the spine's clock branches are wide M7
+wires that the estimate takes at the normal width. Those paths showed 32.6 ps
+of hold at global route, above any margin that the repair could use without
+buffering every path, so the margin stays 20 ps and they are listed among the
+open items.
+
 Port budgets of the top are the specification's: 555 ps for the request and
 response ports and 445 ps for the AHB ports, counted from the mean clock
 arrival at the port registers. The bank's budgets are the project's own. The
@@ -249,6 +280,13 @@ R0 macro, whose pins are on its left, share a pin channel of about 10 um. The
 lock macro stands nearest the pin edge, beside the input stage. The logic
 fills the strip along the north edge and the channels, with the ALU at the
 middle of the strip.
+
+Each macro is moved west by less than one M5 track pitch so that its column
+of M4 pins lies midway between two M5 tracks. The pins are 24 nm squares, and
+the macro's M4 supply stripes start 24 nm beside them, so a via pad dropped
+onto a pin from an M5 track that crosses it cannot keep its spacing to a
+stripe. With no track over the pins, the router reaches every pin on M4 from
+the channel.
 
 Spine and die
 ~~~~~~~~~~~~~
