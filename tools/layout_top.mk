@@ -80,7 +80,7 @@ bank_abstract: bank_detail_place
 	  $(TOP_LAYPNR) -log $(TOP_BANK_ABSTRACT)/abstract.log flow/amu_bank/abstract.tcl
 
 # Clock tree to routed views
-.PHONY: top_cts top_repair top_global_route top_detail_route top_finish top_gds top_flat_timing \
+.PHONY: top_cts top_repair top_global_route top_detail_route top_route_extract top_hold_eco top_finish top_gds top_flat_timing \
   top_routed_picture top_routed
 
 top_cts: top_place
@@ -95,10 +95,21 @@ top_global_route: top_repair
 top_detail_route: top_global_route
 	$(call TOP_STAGE,13_route,$(TOP_LAYOUT)/12_global_route.odb,route)
 
-top_finish: top_detail_route
+# Hold is repaired once more on the routed top, against its extracted parasitics
+top_route_extract: top_detail_route
+	scripts/stage.py --stamp $(TOP_LAYOUT)/13_extract.stamp \
+	  --inputs $(TOP_LAYOUT)/13_route.odb flow/amu_top/libraries.tcl flow/amu_top/route_extract.tcl \
+	  $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_LAYOUT_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
+	  --outputs $(TOP_LAYOUT)/13_route.spef \
+	  -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/13_extract.log flow/amu_top/route_extract.tcl
+
+top_hold_eco: top_route_extract
+	$(call TOP_STAGE,13_eco,$(TOP_LAYOUT)/13_route.odb $(TOP_LAYOUT)/13_route.spef $(TOP_LAYOUT_SDC),hold_eco)
+
+top_finish: top_hold_eco
 	mkdir -p $(TOP_FINAL)
 	scripts/stage.py --stamp $(TOP_LAYOUT)/14_finish.stamp \
-	  --inputs $(TOP_LAYOUT)/13_route.odb flow/amu_top/libraries.tcl flow/amu_top/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+	  --inputs $(TOP_LAYOUT)/13_eco.odb flow/amu_top/libraries.tcl flow/amu_top/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
 	  --outputs $(TOP_LAYOUT)/14_finish.odb $(TOP_LAYOUT)/14_finish.def \
 	  $(addprefix $(TOP_FINAL)/amu_top.,odb def v sdc spef) \
 	  -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/14_finish.log flow/amu_top/finish.tcl
