@@ -185,11 +185,14 @@ The first layout with it (run 10) kept 16.7 ps of hold in the bank at
 sign-off, but the top's flow read 5.1 ps after extraction, on paths from the
 bank's response registers into the top's response buffers. The global-route
 estimate puts the clock at the bank pins 30 ps later at FF than extraction
-does (172.7 against 142.4 ps), because the spine's clock branches are wide M7
-wires that the estimate takes at the normal width. Those paths showed 32.6 ps
-of hold at global route, above any margin that the repair could use without
-buffering every path, so the margin stays 20 ps and they are listed among the
-open items.
+does (172.7 against 142.4 ps), because it prices the spine's double-spaced
+clock wires at the normal spacing. Those paths showed 32.6 ps of hold at
+global route, above any margin that the repair could use without buffering
+every path. The top therefore repairs hold once more after detailed routing,
+against the extracted parasitics, with a margin of 15 ps: the 2.5 ps that
+sign-off read below the flow's extraction in run 9, rounded up, and 10 ps to
+keep. Only the new buffers are placed, and only the nets that they join are
+routed again.
 
 Port budgets of the top are the specification's: 555 ps for the request and
 response ports and 445 ps for the AHB ports, counted from the mean clock

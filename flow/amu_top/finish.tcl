@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
-load_stage 13_route 1
+load_stage 13_eco 1
 
 # Fill the rows and connect the supplies of every new cell
 # Plain fill only, since decap cells added after routing can break spacing to the wires.

@@ -1,0 +1,67 @@
+# Hold repair on the routed top
+
+set corners {slow fast}
+source $::env(FLOW_DIR)/libraries.tcl
+load_stage 13_route 1
+read_spef $results/13_route.spef
+report_corners extracted
+
+set_routing_layers -signal M2-M7 -clock M6-M7
+set block [ord::get_db_block]
+
+# Hold every placed cell where it stands, so that only the new buffers are legalized
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+set old_names [dict create]
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+}
+
+# Repair hold at both corners against the extracted wires
+# The global-route estimate puts the spine's clock at the bank pins up to 30 ps late at FF, so the paths
+# from the banks into the top carry less hold than the repair before routing saw.
+global_route -start_incremental
+set hold_cells {HB*xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+set_dont_use $hold_cells
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net that a new buffer joins, and route them again
+set new_cells 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $old_names [$inst getName]]} {
+    continue
+  }
+  incr new_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold-eco: $new_cells hold buffers, [dict size $changed] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {[file size $reports/eco_route_drc.rpt] > 0} {
+  error "hold-eco: violations left, see $reports/eco_route_drc.rpt"
+}
+check_placement -verbose
+
+save_stage 13_eco
