@@ -50,8 +50,10 @@ if {$side eq "flat"} {
 }
 
 # Time every port against an ideal clock edge at the port, with no outside delay
+# Both sides take the design's uncertainty and on-chip variation, as the chip will time the view.
 create_clock -name fab_clk -period $period [get_ports fab_clk]
 set_propagated_clock [all_clocks]
+source $::env(MARGINS_SDC)
 set_case_analysis 0 [get_ports scan_en]
 set data_inputs [get_ports -filter "direction == input" {req* rsp* ahb_*}]
 set data_outputs [get_ports -filter "direction == output" {req* rsp* ahb_*}]
