@@ -173,11 +173,11 @@ top_abstract: top_finish
 top_port_timing: top_views
 	for side in flat model; do \
 	  scripts/stage.py --stamp $(TOP_VIEWS)/port_timing_$$side.stamp \
-	    --inputs flow/amu_top/port_timing.tcl $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef \
+	    --inputs flow/amu_top/port_timing.tcl constraints/margins.sdc $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef \
 	    $(TOP_BANK_FINAL)/amu_bank.v $(TOP_BANK_FINAL)/amu_bank.spef $(TOP_VIEWS)/amu_top_slow.lib \
 	    --outputs $(TOP_REPORTS)/port_timing_$$side.csv \
 	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) BANK_FINAL=$(TOP_BANK_FINAL) VIEW_DIR=$(TOP_VIEWS) \
-	    PORT_SIDE=$$side PORT_TIMING=$(TOP_REPORTS)/port_timing_$$side.csv \
+	    PORT_SIDE=$$side PORT_TIMING=$(TOP_REPORTS)/port_timing_$$side.csv MARGINS_SDC=constraints/margins.sdc \
 	    $(TOP_TIMING_TOOL) -no_init -no_splash -threads 4 -exit flow/amu_top/port_timing.tcl || exit 1; \
 	done
 	python3 scripts/compare_port_timing.py $(TOP_REPORTS)/port_timing_flat.csv $(TOP_REPORTS)/port_timing_model.csv \
