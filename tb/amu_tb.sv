@@ -1223,6 +1223,8 @@ module amu_tb;
       expect_value(release_waiter, 4, "row counterexample, value after hand-off");
     end
 
+    // Odd hosts swap in almost every bit and even hosts few, so a bit of a younger waiter's value that
+    // leaks into a hand-off shows in the lock word
     note("locks: age order with reused entries in every bank");
     configure(REG_PARK_TIMEOUT, 2000);
     for (int b = 0; b < 8; b++) begin
@@ -1230,7 +1232,7 @@ module amu_tb;
       amu_txn parked [$];
       run(0, acquire(0, line_address, 1, 64'hF));
       for (int h = 1; h <= WAIT_ENTRIES; h++) begin
-        t = acquire(h, line_address, 1, 64'(h));
+        t = acquire(h, line_address, 1, (h % 2) ? ~64'(h) : 64'(h));
         parked.push_back(t);
         send(0, t);
       end
@@ -1240,7 +1242,7 @@ module amu_tb;
 
       // Host 5 owns the line now, so host 13 takes its place
       for (int h = 1; h <= 5; h++) begin
-        t = acquire((h == 5) ? 13 : h, line_address, 1, 64'(h + 32));
+        t = acquire((h == 5) ? 13 : h, line_address, 1, (h % 2) ? ~64'(h + 32) : 64'(h + 32));
         parked.push_back(t);
         send(0, t);
       end
