@@ -8,22 +8,22 @@ import sys
 
 
 def listed_files(notes):
-    """File patterns in the first column of the table under the Views heading."""
+    """File patterns in the first column of the first table under the Views heading."""
     lines = open(notes).read().splitlines()
     try:
         start = lines.index("Views")
     except ValueError:
         sys.exit(f"FAIL  hand-off list: no Views section in {notes}")
+    borders = [number for number in range(start, len(lines)) if re.match(r"^=+\s+=+\s*$", lines[number])]
+    if len(borders) < 3:
+        sys.exit(f"FAIL  hand-off list: no file table under Views in {notes}")
     patterns = []
-    for number in range(start + 2, len(lines)):
-        following = lines[number + 1] if number + 1 < len(lines) else ""
-        if lines[number] and re.match(r"^-+$", following):
-            break
-        match = re.match(r"^``([^`]+)``\s+\S", lines[number])
+    for line in lines[borders[1] + 1:borders[2]]:
+        match = re.match(r"^``([^`]+)``\s+\S", line)
         if match:
             patterns.append(match.group(1))
     if not patterns:
-        sys.exit(f"FAIL  hand-off list: no file table under Views in {notes}")
+        sys.exit(f"FAIL  hand-off list: no file in the table under Views in {notes}")
     return patterns
 
 
