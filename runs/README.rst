@@ -157,3 +157,51 @@ sign-off's record check holds later runs within 2% of it.
      - 20,381 and 9 macros; 37,200 and 8 banks
      - as runs 6 and 8
      - :doc:`rebudget_and_grid`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
+   * - 10
+     - 8fe5b28
+     - amu_bank
+     - routed with the pin columns between M5 tracks and a 20 ps hold margin, sign-off (all but ``record``, whose cell area moved 3.5%)
+     - +55.4 (sign-off)
+     - 0
+     - +16.7 (sign-off)
+     - 0
+     - 0
+     - 21,404 and 9 macros
+     - 3,486 of cells, 10,148 core
+     - :doc:`closure`
+   * - 11
+     - a02d923, with a 20 ps hold margin
+     - amu_top
+     - routed on the widened supply vias, flat timing
+     - +29.8 (flow), +53.4 (flat)
+     - 0
+     - +5.1 (flow, extracted), +4.9 (flat)
+     - none after repair
+     - 0
+     - 42,103 and 8 banks
+     - 149,211 die (397.0 x 375.8 um)
+     - :doc:`closure`
+   * - 12
+     - b08e8f5
+     - amu_top
+     - routed with the hold repair after routing, views, sign-off (all but ``levels`` and ``record``, which read the bank's run 10 and the old cell area)
+     - +36.6 (sign-off), +53.6 (flat)
+     - 0
+     - +18.3 (sign-off), +17.5 (flat)
+     - none after repair
+     - 0
+     - 44,497 and 8 banks
+     - 149,211 die (397.0 x 375.8 um)
+     - :doc:`closure`
+   * - 13
+     - 109f7ed
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, SIGNOFF PASS at both, own checks passed; release bars passed on the same build
+     - bank +55.4, top +36.6 (sign-off), +53.6 (flat)
+     - 0
+     - bank +16.7, top +18.3 (sign-off), +17.5 (flat)
+     - as runs 10 and 12
+     - 0
+     - 21,404 and 9 macros; 44,497 and 8 banks
+     - as runs 10 and 12
+     - :doc:`closure`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
