@@ -80,7 +80,7 @@ Clock and timing
 
 ``fab_clk`` runs at 1.111 ns in functional mode and 10 ns in scan shift. The
 block's clock insertion, from the ``fab_clk`` port to every flop and SRAM
-clock pin, measured flat at SS, is 397 to 427 ps, under the 590 ps that the
+clock pin, measured flat at SS, is 394 to 442 ps, under the 590 ps that the
 neighbouring port tiles balance to. The port budgets are counted from the
 mean clock arrival at the port registers:
 

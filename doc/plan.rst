@@ -270,6 +270,12 @@ than the design padded. At 53% utilization the core is (2,528 + 2,851) /
 166.3 x 67.0 um at 2.48:1. The outline is fixed at RTL freeze from the
 synthesized area.
 
+The corrected cell count is the synthesized one: 14,116 cells a bank and
+27,256 at the top, 140,184 in all against the requirements' estimate of about
+170,000 (169,000 from 19,000 a bank and 17,000 at the top). Scan, the clock
+trees, port buffers and hold repair add cells after synthesis, and the
+README's targets table gives the placed counts of the last run beside it.
+
 The short edge (67 um) faces the spine and carries every signal pin, on M4.
 In the unmirrored orientation that is the west edge.
 
@@ -312,8 +318,8 @@ As placed, the placer is not fenced, and it spreads the crossbars, arbiters
 and response buffers up the spine between the bank rows, as far as the third
 row. The south strip keeps the port pins and their buffers and little else
 (see the routed picture in the README). The spine carries both the links and
-this logic with no overflow after repair, and flat timing closes with 22 ps
-of setup margin, so the plan's south block is not enforced.
+this logic with no overflow after repair, and flat timing closes with 53.6 ps
+of setup margin (run 13), so the plan's south block is not enforced.
 
 Layers
 ~~~~~~
