@@ -186,3 +186,17 @@ typical-only view, so they are estimates. The top's share of the response
 link grew from 737 ps (run 11) to 777 ps of its 800 ps budget, because the hold buffers
 after routing sit on those paths. Every other group keeps at least 35 ps of
 its budget (``budgets.txt`` of the hand-off).
+
+The release bars were then applied to the same build, from commit e84cef1,
+which adds the new record rows and changes no input of the build:
+
+::
+
+   SIGNOFF PASS amu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS amu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make handoff`` on that build wrote every file of the integration notes'
+table and nothing else (``check-handoff: every listed file is present, and no
+other``). Its first run stopped on two names that the check took from the
+text above the table. The check now reads the table's rows alone, and it is
+still seen to fail on a folder with one view missing.
