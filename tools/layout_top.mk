@@ -7,7 +7,9 @@ TOP_BANK_LIB ?= $(TOP_BANK_ABSTRACT)/amu_bank_slow.lib
 TOP_BANK_FAST_LIB ?= $(TOP_BANK_ABSTRACT)/amu_bank_fast.lib
 TOP_LAYOUT ?= build/amu_top/layout
 TOP_REPORTS ?= build/amu_top/reports
-TOP_BUMPS ?= flow/amu_top/bumps.txt
+TOP_OUTLINE_FILE = flow/amu_top/outline_$(TOP_OUTLINE).tcl
+TOP_BUMPS ?= flow/amu_top/bumps_$(TOP_OUTLINE).txt
+TOP_SIGNOFF_CONFIG ?= signoff/amu_top.toml
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_BANK_DB ?= build/amu_bank/final/amu_bank.odb
@@ -17,10 +19,10 @@ TOP_BANK_ABSTRACT ?= build/amu_bank/abstract
 
 TOP_ENV = env PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=flow/amu_top \
   NETLIST=$(TOP_NETLIST) SDC=$(TOP_LAYOUT_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) BANK_FAST_LIB=$(TOP_BANK_FAST_LIB) \
-  RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_REPORTS) BUMPS=$(TOP_BUMPS) FINAL_DIR=$(TOP_FINAL)
+  RESULTS_DIR=$(TOP_LAYOUT) REPORTS_DIR=$(TOP_REPORTS) BUMPS=$(TOP_BUMPS) FINAL_DIR=$(TOP_FINAL) OUTLINE=$(TOP_OUTLINE_FILE)
 TOP_LAYPNR = laypnr -threads 4 -no_splash -exit
 TOP_STAGE = scripts/stage.py --stamp $(TOP_LAYOUT)/$(1).stamp \
-  --inputs $(2) flow/amu_top/libraries.tcl flow/amu_top/$(3).tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+  --inputs $(2) flow/amu_top/libraries.tcl $(TOP_OUTLINE_FILE) flow/amu_top/$(3).tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
   constraints/amu_top_common.sdc constraints/margins.sdc \
   --outputs $(TOP_LAYOUT)/$(1).odb $(TOP_LAYOUT)/$(1).def \
   -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/$(1).log flow/amu_top/$(3).tcl
@@ -42,7 +44,7 @@ top_taps: top_pins
 
 top_grid: top_taps
 	$(call TOP_STAGE,5_grid,$(TOP_LAYOUT)/4_taps.odb $(TOP_BUMPS),grid)
-	python3 scripts/power_sources.py $(TOP_LAYOUT)/bump_points.txt signoff/amu_top.toml
+	python3 scripts/power_sources.py $(TOP_LAYOUT)/bump_points.txt $(TOP_SIGNOFF_CONFIG)
 
 # The drop estimate runs in OpenROAD, whose analysis is the one that sign-off runs
 top_drop: top_grid
@@ -98,7 +100,7 @@ top_detail_route: top_global_route
 # Hold is repaired once more on the routed top, against its extracted parasitics
 top_route_extract: top_detail_route
 	scripts/stage.py --stamp $(TOP_LAYOUT)/13_extract.stamp \
-	  --inputs $(TOP_LAYOUT)/13_route.odb flow/amu_top/libraries.tcl flow/amu_top/route_extract.tcl \
+	  --inputs $(TOP_LAYOUT)/13_route.odb flow/amu_top/libraries.tcl $(TOP_OUTLINE_FILE) flow/amu_top/route_extract.tcl \
 	  $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) $(TOP_LAYOUT_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
 	  --outputs $(TOP_LAYOUT)/13_route.spef \
 	  -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/13_extract.log flow/amu_top/route_extract.tcl
@@ -109,7 +111,7 @@ top_hold_eco: top_route_extract
 top_finish: top_hold_eco
 	mkdir -p $(TOP_FINAL)
 	scripts/stage.py --stamp $(TOP_LAYOUT)/14_finish.stamp \
-	  --inputs $(TOP_LAYOUT)/13_eco.odb flow/amu_top/libraries.tcl flow/amu_top/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+	  --inputs $(TOP_LAYOUT)/13_eco.odb flow/amu_top/libraries.tcl $(TOP_OUTLINE_FILE) flow/amu_top/finish.tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
 	  --outputs $(TOP_LAYOUT)/14_finish.odb $(TOP_LAYOUT)/14_finish.def \
 	  $(addprefix $(TOP_FINAL)/amu_top.,odb def v sdc spef) \
 	  -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/14_finish.log flow/amu_top/finish.tcl
