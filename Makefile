@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 PYTHON ?= python3
 
+# Top outline: wide (release 1.0) or compact (release 1.1)
+TOP_OUTLINE ?= wide
+
 # Tool-specific stages
 include tools/tools.mk
 include tools/layout.mk

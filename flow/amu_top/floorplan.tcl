@@ -27,8 +27,6 @@ proc snap_down {value grid} {
 # Derive the die from the bank outline
 set spine_width 60.0
 set channel_max 12.0
-set south_height 48.0
-set north_height 20.0
 set margin 2.16
 
 set east_column_x [snap_up [expr {$bank_width + $spine_width}] $grid_x]

@@ -26,9 +26,11 @@ puts "grid: [llength $bumps] bumps"
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5
+lassign [dict get $vertical_straps M5] width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+lassign [dict get $vertical_straps M7] width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -5,6 +5,12 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
+# Read the outline's settings
+source $::env(OUTLINE)
+
+# Vertical supply straps of the core grid: width, spacing, pitch and offset from the core's west edge
+set vertical_straps {M5 {0.12 2.58 5.4 1.5} M7 {0.544 4.856 10.8 2.0}}
+
 set_thread_count 4
 
 # Read technology, cells and the bank abstract
@@ -126,3 +132,36 @@ proc save_stage {name} {
 
 # Keep repairs off the thin and scan cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Count hold endpoints under a slack by link direction, in the flow mode, at one corner
+# Groups: bank to top, top to bank, top scan inputs, other top paths and ports.
+proc report_hold_groups {label corner limit} {
+  set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+  set groups [dict create bank_to_top {} top_to_bank {} scan {} top {} ports {}]
+  foreach path [find_timing_paths -path_delay min {*}$scope -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $limit] {
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    set slack [get_property $path slack]
+    if {[string match u_bank* $end]} {
+      set group top_to_bank
+    } elseif {[string match u_bank* $start]} {
+      set group bank_to_top
+    } elseif {[string first / $start] < 0 || [string first / $end] < 0} {
+      set group ports
+    } elseif {[string match */SI $end]} {
+      set group scan
+    } else {
+      set group top
+    }
+    dict lappend groups $group $slack
+  }
+  dict for {group slacks} $groups {
+    if {[llength $slacks] == 0} {
+      puts [format "%s: %s hold %-12s none under %.0f ps" $label $corner $group $limit]
+    } else {
+      puts [format "%s: %s hold %-12s %5d under %.0f ps, worst %.1f ps" $label $corner $group \
+        [llength $slacks] $limit [tcl::mathfunc::min {*}$slacks]]
+    }
+  }
+}
