@@ -186,9 +186,10 @@ proc clock_imbalance {} {
   return [expr {$bank_mean - $register_mean}]
 }
 
-# Delay the top's registers to meet the banks' own
+# Bring the top's registers to the banks' own less the outline's lead
 # Placement estimates price the long trunk wires 50 ps low against extraction, so the trunk is measured on
-# global routes. Each round puts one buffer ahead of the register tree, beside its root.
+# global routes. Each round puts one buffer, beside the root, ahead of the register tree where the top's
+# registers are early, or ahead of the trunk where the outline lets the banks be delayed.
 set delay_buffer BUFx12f_ASAP7_75t_L
 set root_driver [driver_of $root_buffer/A]
 set root_box [[$block findInst $root_driver] getBBox]
@@ -200,20 +201,27 @@ for {set round 0} {$round < 8} {incr round} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
   set imbalance [clock_imbalance]
-  if {$imbalance < $step / 2} {
+  if {$imbalance >= $register_lead + $step / 2} {
+    set net [get_nets -of_objects [get_pins $root_buffer/A]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_full_name $pin] ne "$root_buffer/A"} {
+        lappend loads $pin
+      }
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location [list $root_x $root_y] \
+      -buffer_name clk_register_delay$round -net_name clknet_register_delay$round
+    puts [format "cts: register tree delayed by one more buffer, %.1f ps short before" $imbalance]
+  } elseif {$trunk_delay && $imbalance <= $register_lead - $step / 2} {
+    unset_dont_touch [get_cells $root_buffer]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $root_buffer/A] -location [list $root_x $root_y] \
+      -buffer_name clk_trunk_delay$round -net_name clknet_trunk_delay$round
+    set_dont_touch [get_cells $root_buffer]
+    puts [format "cts: trunk delayed by one more buffer, the registers %.1f ps ahead before" $imbalance]
+  } else {
     break
   }
-  set net [get_nets -of_objects [get_pins $root_buffer/A]]
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if {[get_full_name $pin] ne "$root_buffer/A"} {
-      lappend loads $pin
-    }
-  }
-  insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location [list $root_x $root_y] \
-    -buffer_name clk_register_delay$round -net_name clknet_register_delay$round
   detailed_placement
-  puts [format "cts: register tree delayed by one more buffer, %.1f ps short before" $imbalance]
 }
 check_placement -verbose
 

@@ -8,7 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Fence the top's registers by the data flow
 # Only registers keep their module's name in the flat netlist, and a region keeps every other cell
 # out, so each region holds one group of registers at half density and their logic gathers around it.
-if {$placement_regions} {
+if {[llength $placement_regions] > 0} {
   set block [ord::get_db_block]
   set region_density 0.5
   set site_width 0.054
@@ -83,6 +83,9 @@ if {$placement_regions} {
     set middle [expr {round($middle / $row_height) * $row_height}]
     foreach {kind low high prefix} [list link $bank_bottom $middle "g_bank\[$bank\].u_bank_arbiter." \
         response $middle $bank_top "g_response\[$bank\].u_response_buffer."] {
+      if {$kind ni $placement_regions} {
+        continue
+      }
       set members [instances_of [list $prefix]]
       set width [expr {[cell_area $members] / ($high - $low) / $region_density}]
       set width [expr {ceil($width / $site_width) * $site_width}]
@@ -96,25 +99,33 @@ if {$placement_regions} {
       }
     }
   }
-  set side [tcl::mathfunc::max {*}[lmap bank {0 1} {
-    tcl::mathfunc::max {*}[dict values [dict get $strip_widths $bank]]}]]
+  set side 0.0
+  foreach bank {0 1} {
+    if {[dict exists $strip_widths $bank]} {
+      set side [tcl::mathfunc::max $side {*}[dict values [dict get $strip_widths $bank]]]
+    }
+  }
 
   # Put the port buffers and output registers at the south end, clear of the pins' first rows
   # The rows between the pins and the region hold the port buffers that the tree stage adds.
   set core [$block getCoreArea]
   set core_bottom [ord::dbu_to_microns [$core yMin]]
   set core_top [ord::dbu_to_microns [$core yMax]]
-  set members [instances_of {g_port g_output}]
   set left [expr {$west_edge + $side}]
   set right [expr {$east_edge - $side}]
   set bottom [expr {$core_bottom + 16 * $row_height}]
-  set height [expr {ceil([cell_area $members] / ($right - $left) / $region_density / $row_height) * $row_height}]
-  fence ports $members $left $bottom $right [expr {$bottom + $height}]
+  if {"ports" in $placement_regions} {
+    set members [instances_of {g_port g_output}]
+    set height [expr {ceil([cell_area $members] / ($right - $left) / $region_density / $row_height) * $row_height}]
+    fence ports $members $left $bottom $right [expr {$bottom + $height}]
+  }
 
   # Put the AHB slave at the north end
-  set members [instances_of u_ahb_slave]
-  set height [expr {ceil([cell_area $members] / ($right - $left) / $region_density / $row_height) * $row_height}]
-  fence ahb $members $left [expr {$core_top - 4 * $row_height - $height}] $right [expr {$core_top - 4 * $row_height}]
+  if {"ahb" in $placement_regions} {
+    set members [instances_of u_ahb_slave]
+    set height [expr {ceil([cell_area $members] / ($right - $left) / $region_density / $row_height) * $row_height}]
+    fence ahb $members $left [expr {$core_top - 4 * $row_height - $height}] $right [expr {$core_top - 4 * $row_height}]
+  }
 }
 
 # Place the top's cells

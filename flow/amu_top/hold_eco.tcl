@@ -9,6 +9,18 @@ report_corners extracted
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
+# Repair only where hold misses the margin
+# The global-route estimate can put the spine's clock at the bank pins late at FF, so the paths from the
+# banks into the top may carry less hold than the repair before routing saw. The repair is not asked to
+# pad endpoints that meet the margin.
+set hold_margin 15
+set worst_hold [worst_slack -min]
+if {$worst_hold >= $hold_margin} {
+  puts [format "hold-eco: worst hold %.1f ps meets the %d ps margin, nothing to repair" $worst_hold $hold_margin]
+  save_stage 13_eco
+  exit
+}
+
 # Hold every placed cell where it stands, so that only the new buffers are legalized
 set placed {}
 foreach inst [$block getInsts] {
@@ -23,12 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold at both corners against the extracted wires
-# The global-route estimate puts the spine's clock at the bank pins up to 30 ps late at FF, so the paths
-# from the banks into the top carry less hold than the repair before routing saw.
 global_route -start_incremental
 set hold_cells {HB*xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $placed {

@@ -8,8 +8,11 @@ set north_height 0.0
 # Every south pin within the spine on M3, M5 and M7, the AHB pins over the spine on the north edge
 set pin_plan spine
 
-# Regions for the port registers, the link registers beside each bank and the AHB slave
-set placement_regions 1
+# Regions for the link registers and response buffers beside each bank, and for the AHB slave
+# The port registers need none, since their pins hold them at the south end.
+set placement_regions {link response ahb}
 
-# Top registers clocked ahead of the banks' mean register arrival at SS, in ps
-set register_lead 0.0
+# Top registers clocked ahead of the banks' mean register arrival at SS, in ps, on global-route estimates
+# Where the register tree comes later than that, the trunk to the banks is delayed.
+set register_lead 45.0
+set trunk_delay 1

@@ -8,7 +8,8 @@ set north_height 20.0
 set pin_plan slices
 
 # No placement regions
-set placement_regions 0
+set placement_regions {}
 
 # Top registers balanced to the banks' mean register arrival at SS
 set register_lead 0.0
+set trunk_delay 0
