@@ -55,6 +55,11 @@ insertion-delay-bank:
 FAULTS_WORK := $(CHECKS_WORK)/own_faults
 CASES := tests/cases
 
+# Pins and bank placement of the top's floorplan
+.PHONY: check-top-pins
+check-top-pins: top_pins
+	$(PYTHON) scripts/check_top_pins.py $(TOP_LAYOUT)/3_pins.def --bank-lef $(TOP_BANK_LEF)
+
 define expect_failure
 	@mkdir -p $(FAULTS_WORK)
 	@echo "check-own-faults: $(1)"
@@ -97,6 +102,9 @@ check-own-faults:
 	$(call expect_failure,check_handoff,$(PYTHON) scripts/check_handoff.py \
 	  --notes $(CASES)/handoff_one_view_missing/integration.rst --handoff $(CASES)/handoff_one_view_missing/handoff,\
 	  'hand-off file: amu_top/amu_top_\*.lib is listed but missing')
+	$(call expect_failure,check_top_pins,$(PYTHON) scripts/check_top_pins.py $(CASES)/top_pins_one_outside.def \
+	  --bank-lef $(CASES)/amu_bank_outline.lef,\
+	  'south pins in the spine: 5 pins')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank
