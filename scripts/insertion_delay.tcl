@@ -99,14 +99,14 @@ proc measure {} {
   if {[llength $port] != 1} {
     error "no port fab_clk"
   }
-  create_clock -name fab_clk -period 1111 $port
+  set period 1111
+  create_clock -name fab_clk -period $period $port
   if {$driver ne "none"} {
     set_driving_cell -lib_cell $driver -pin Y $port
   } else {
     set_input_transition 0 $port
   }
   set_propagated_clock [all_clocks]
-  report_clock_latency -digits 1
 
   # Collect the flop and SRAM clock pins
   set sinks {}
@@ -134,69 +134,96 @@ proc measure {} {
   result [expr {[llength $sinks] > 0 && $macros == $expected_macros}] "$level clock sinks" \
     "[expr {[llength $sinks] - 2 * $macros}] flop and [expr {2 * $macros}] SRAM clock pins ($macros of $expected_macros SRAMs)"
 
-  # Read each arrival
-  set arrivals {}
+  # Read each sink's late arrival of both clock edges
+  # One basis throughout: SS, late (max) delays, no on-chip variation derate, each edge on its own.
+  set arrivals {rise {} fall {}}
   set unclocked {}
+  # The falling edge's arrival counts from the edge itself, half a period after the rising one.
+  set edge_time [dict create rise 0.0 fall [expr {$period / 2.0}]]
   foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      lappend unclocked [get_full_name $pin]
-      continue
+    foreach edge {rise fall} {
+      set arrival [expr {[get_property $pin arrival_max_$edge] - [dict get $edge_time $edge]}]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+        continue
+      }
+      dict lappend arrivals $edge [list $arrival [get_full_name $pin]]
     }
-    lappend arrivals [list $arrival [get_full_name $pin]]
   }
   result [expr {[llength $unclocked] == 0}] "$level clock arrivals" \
-    [expr {[llength $unclocked] == 0 ? "every sink has an arrival" \
-      : "[llength $unclocked] sinks without one, first [lindex $unclocked 0]"}]
-  if {[llength $arrivals] == 0} {
-    error "no arrivals"
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  lassign [lindex $arrivals 0] earliest earliest_pin
-  lassign [lindex $arrivals end] latest latest_pin
-
-  # Group by partition
-  set groups {}
-  foreach entry $arrivals {
-    lassign $entry arrival name
-    set group [expr {[regexp {^(u_bank\d+)/} $name -> bank] ? $bank : $level}]
-    if {![dict exists $groups $group]} {
-      dict set groups $group [list $arrival $arrival 0]
+    [expr {[llength $unclocked] == 0 ? "every sink has an arrival of both edges" \
+      : "[llength $unclocked] sink edges without one, first [lindex $unclocked 0]"}]
+  foreach edge {rise fall} {
+    if {[llength [dict get $arrivals $edge]] == 0} {
+      error "no arrivals of the $edge edge"
     }
-    lassign [dict get $groups $group] low high count
-    dict set groups $group [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+    dict set arrivals $edge [lsort -real -index 0 [dict get $arrivals $edge]]
+  }
+
+  # Take the edge whose latest sink is later
+  set later rise
+  if {[lindex [dict get $arrivals fall] end 0] > [lindex [dict get $arrivals rise] end 0]} {
+    set later fall
+  }
+  lassign [lindex [dict get $arrivals $later] 0] earliest earliest_pin
+  lassign [lindex [dict get $arrivals $later] end] latest latest_pin
+
+  # Group by partition, for each edge
+  set groups {}
+  foreach edge {rise fall} {
+    foreach entry [dict get $arrivals $edge] {
+      lassign $entry arrival name
+      set group [expr {[regexp {^(u_bank\d+)/} $name -> bank] ? $bank : $level}]
+      if {![dict exists $groups $edge $group]} {
+        dict set groups $edge $group [list $arrival $arrival 0]
+      }
+      lassign [dict get $groups $edge $group] low high count
+      dict set groups $edge $group [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+    }
   }
 
   # Write the report
   file mkdir [file dirname $report_file]
   set report [open $report_file w]
-  puts $report "Clock insertion delay from fab_clk at SS, in ps (driver: $driver)"
-  puts $report ""
-  puts $report [format "%-10s %8s %8s %8s %8s" group sinks earliest latest spread]
-  foreach group [lsort -dictionary [dict keys $groups]] {
-    lassign [dict get $groups $group] low high count
-    puts $report [format "%-10s %8d %8.1f %8.1f %8.1f" $group $count $low $high [expr {$high - $low}]]
+  puts $report "Clock insertion delay from fab_clk, in ps"
+  puts $report "Basis: SS, late (max) arrival at each flop and SRAM clock pin, no on-chip variation derate,"
+  puts $report "port driven by $driver. Skew is the latest less the earliest sink of one edge."
+  puts $report [format "Insertion delay: %.1f ps on the %s edge, cap %s ps" $latest [dict get {rise rising fall falling} $later] $cap]
+  foreach edge {rise fall} {
+    set edge_arrivals [dict get $arrivals $edge]
+    puts $report ""
+    puts $report [format "%s edge: %.1f to %.1f ps, skew %.1f ps" [string totitle $edge] \
+      [lindex $edge_arrivals 0 0] [lindex $edge_arrivals end 0] \
+      [expr {[lindex $edge_arrivals end 0] - [lindex $edge_arrivals 0 0]}]]
+    puts $report [format "%-10s %8s %8s %8s %8s" group sinks earliest latest spread]
+    foreach group [lsort -dictionary [dict keys [dict get $groups $edge]]] {
+      lassign [dict get $groups $edge $group] low high count
+      puts $report [format "%-10s %8d %8.1f %8.1f %8.1f" $group $count $low $high [expr {$high - $low}]]
+    }
   }
+  set edge_arrivals [dict get $arrivals $later]
   puts $report ""
-  puts $report "Latest sinks"
-  foreach entry [lrange [lreverse $arrivals] 0 19] {
+  puts $report "Latest sinks, $later edge"
+  foreach entry [lrange [lreverse $edge_arrivals] 0 19] {
     puts $report [format "%8.1f  %s" {*}$entry]
   }
   puts $report ""
-  puts $report "Earliest sinks"
-  foreach entry [lrange $arrivals 0 9] {
+  puts $report "Earliest sinks, $later edge"
+  foreach entry [lrange $edge_arrivals 0 9] {
     puts $report [format "%8.1f  %s" {*}$entry]
   }
   close $report
   puts "insertion-delay: report in $report_file"
-  foreach group [lsort -dictionary [dict keys $groups]] {
-    lassign [dict get $groups $group] low high count
-    puts [format "insertion-delay: %-8s %6d sinks, %6.1f to %6.1f ps" $group $count $low $high]
+  foreach edge {rise fall} {
+    foreach group [lsort -dictionary [dict keys [dict get $groups $edge]]] {
+      lassign [dict get $groups $edge $group] low high count
+      puts [format "insertion-delay: %-4s %-8s %6d sinks, %6.1f to %6.1f ps" $edge $group $count $low $high]
+    }
   }
 
   result [expr {$latest <= $cap}] "$level insertion delay" \
-    [format "%.1f ps at %s (cap %s ps), earliest %.1f ps at %s, skew %.1f ps" \
-      $latest $latest_pin $cap $earliest $earliest_pin [expr {$latest - $earliest}]]
+    [format "%.1f ps on the %s edge at %s (cap %s ps), earliest %.1f ps at %s, skew %.1f ps" \
+      $latest [dict get {rise rising fall falling} $later] $latest_pin $cap $earliest $earliest_pin [expr {$latest - $earliest}]]
 }
 
 if {[catch measure message]} {
