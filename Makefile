@@ -5,7 +5,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 # Top outline: wide (release 1.0) or compact (release 1.1)
-TOP_OUTLINE ?= wide
+TOP_OUTLINE ?= compact
 
 # Tool-specific stages
 include tools/tools.mk
@@ -31,6 +31,7 @@ help:
 	@echo "make top_layout       top floorplan and placement"
 	@echo "make early            early constraint and tap checks, both levels"
 	@echo "make check-floorplan  floorplan and scan targets of the placed bank"
+	@echo "make check-top-pins   the top's pins against the spine, their layers and pitches"
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make check-targets    targets that sign-off does not measure"
 	@echo "make scan-shift-bank  scan shift through every bank chain (also scan-shift-top)"
@@ -61,7 +62,7 @@ early: synth-top bank_detail_place
 check-floorplan: bank_detail_place
 	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
 
-ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan flow-check-faults check-own-faults
+ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan check-top-pins flow-check-faults check-own-faults
 	@echo "ci: every check passed"
 
 # Own checks on the final layouts

@@ -175,3 +175,63 @@ Second review
      - Port P goes to bank (floor(t/64) + 2P) mod 8 with runs on one line, and
        each active bank is checked for one completion per cycle.
      - ``test=workload``
+
+Review of the compact top (release 1.1)
+---------------------------------------
+
+The plan for the compact top was reviewed from the requirements and the plan
+alone. Four findings hold, and one was rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Claimed: a locked top outline would stop the compact die from signing
+       off. Rejected, because only the bank's die area is locked. Sign-off's
+       record check holds one set of figures, though.
+     - rejected
+     - The default outline switches in the same change as the compact top's
+       recorded sign-off run. Release 1.0 is built from its own commit after
+       that.
+     - run 17, the clean ``make signoff`` with the record check passing
+   * - C2
+     - With no south block and pins spread 20 um beyond the spine on each side,
+       about 280 wires a side must turn towards the spine in a 2.16 um strip,
+       because the banks take M1 to M6 and M7 runs north and south only.
+     - moderate
+     - Every south pin stands within the spine's 60 um, on slots of M3 and M5
+       at 0.144 um and M7 at 0.192 um.
+     - global route of runs 15 and 16 with no overflow left at the south end;
+       ``check-top-pins`` in CI
+   * - C3
+     - The smaller die loses bump sites at the same power, and an outer bump
+       row a full pitch inside the edge gives about four times the drop
+       between rows there.
+     - moderate
+     - The bump rows are placed again, the outer ones 12.28 um inside the south
+       and north edges, and the grid stage's drop estimate is read before
+       placement.
+     - grid-stage estimate (0.30%) and the top's static IR drop in sign-off
+       (limit 2.0%)
+   * - C4
+     - Balancing the top's registers to the banks moves the hold shortage onto
+       the top-to-bank links: a top register into bank 0 with a short wire
+       meets 20 ps of skew, 10 ps of uncertainty and about 20 ps of variation.
+     - moderate
+     - The lead of the top's registers over the banks is derived from both
+       directions' hold at FF, in the flow mode that covers functional and
+       shift paths, and any delay goes on the top's side (the trunk).
+     - flat hold and setup of runs 16 and 17; hold buffers against release
+       1.0's count (runs/compact_top.rst)
+   * - C5
+     - Narrowing the spine below 60 um contradicts the plan's own track count,
+       and 0.144 um is not on the M7 track grid (0.064 um pitch).
+     - minor
+     - The spine stays 60 um, and M7 pins stand 0.192 um apart.
+     - the plan's spine derivation; ``check-top-pins`` (pin pitch by layer)

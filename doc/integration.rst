@@ -70,18 +70,26 @@ leave room, and you connect supplies from your M9 bumps or your own M9 straps.
 Floorplan
 ---------
 
-The die is 397.0 x 375.8 um. Signals use M1 to M7, and M8 and M9 carry power
-only. Every request and response pin (``reqP_*``, ``rspP_*``) is on the south
-edge, with ``fab_clk``, ``fab_rst_n`` and the scan ports, and the AHB pins are
-on the north edge.
+The die is 397.008 x 304.560 um (0.121 mm2). Signals use M1 to M7, and M8 and
+M9 carry power only. Every request and response pin (``reqP_*``, ``rspP_*``)
+is on the south edge between x = 168.49 and 228.43 um, under the spine between
+the bank columns, with ``fab_clk`` (M5, x = 195.708 um), ``fab_rst_n`` and the
+scan ports between ports 1 and 2. Ports 0 to 3 follow each other from west to
+east. The pins stand on M3 and M5 at 0.144 um and on M7 at 0.192 um, and the
+DEF and the abstract give each position. The AHB pins are on the north edge
+between x = 183.5 and 213.5 um, on M3 and M5. Release 1.0's die was 397.0 x
+375.8 um with the port pins spread over 288 um of the south edge.
 
 Clock and timing
 ----------------
 
 ``fab_clk`` runs at 1.111 ns in functional mode and 10 ns in scan shift. The
-block's clock insertion, from the ``fab_clk`` port to every flop and SRAM
-clock pin, measured flat at SS, is 394 to 442 ps, under the 590 ps that the
-neighbouring port tiles balance to. The port budgets are counted from the
+block's clock insertion runs from the ``fab_clk`` port to every flop and SRAM
+clock pin. It is measured flat at SS, on late arrivals without the on-chip
+variation derate, for each clock edge from that edge's own time. The falling
+edge is the later one: 425.0 to 472.0 ps (skew 47.0 ps), against 393.1 to
+443.9 ps (skew 50.8 ps) for the rising edge, so the insertion delay is 472.0
+ps, under the 590 ps that the neighbouring port tiles balance to. The port budgets are counted from the
 mean clock arrival at the port registers:
 
 ==================================  =================  ==================
@@ -102,8 +110,10 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. The grid is fed at bumps on M9: 16 um
 pads on a 40 um grid, with the supplies alternating in both directions, so
-every row and column holds both. The pad centres are listed in
-``flow/amu_top/bumps.txt``. Each pad is modelled by feed points 2 um apart on
+every row and column holds both. There are eight rows of ten, at y = 12.28 um
+and every 40 um after it (the last 12.28 um inside the north edge), and at
+x = 12.8 um and every 40 um after it. The pad centres are listed in
+``flow/amu_top/bumps_compact.txt``. Each pad is modelled by feed points 2 um apart on
 every M9 strap of its net that it covers. Static IR drop is budgeted at 2.0% in
 the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
 

@@ -182,17 +182,40 @@ above, 6.6 ps, rounded up to 10 ps and added to the 10 ps that the repair
 aimed at before, so 20 ps at both levels.
 
 The first layout with it (run 10) kept 16.7 ps of hold in the bank at
-sign-off, but the top's flow read 5.1 ps after extraction, on paths from the
-bank's response registers into the top's response buffers. The global-route
-estimate puts the clock at the bank pins 30 ps later at FF than extraction
-does (172.7 against 142.4 ps), because it prices the spine's double-spaced
-clock wires at the normal spacing. Those paths showed 32.6 ps of hold at
-global route, above any margin that the repair could use without buffering
-every path. The top therefore repairs hold once more after detailed routing,
-against the extracted parasitics, with a margin of 15 ps: the 2.5 ps that
-sign-off read below the flow's extraction in run 9, rounded up, and 10 ps to
-keep. Only the new buffers are placed, and only the nets that they join are
-routed again.
+sign-off, and release 1.0 then needed a hold repair after routing at the top
+(2,394 buffers in run 13), because its top registers came 45 ps after the
+banks' response registers at FF.
+
+Each bank link has registers at both ends. The bank registers every input at
+its pin and drives every output from a register, and the top's link registers
+and response buffers stand beside the bank's pin edge. Hold on the 656
+bank-to-top endpoints wants the top's registers early. Hold on the 1,528
+top-to-bank endpoints (link, credit, configuration, reset and scan in) wants
+them late, against the bank's input budget, which lets an input change 25 ps
+before the bank's mean clock. The first compact placement (run 14) measured
+both groups at FF on placement estimates, with the top's registers 7 ps after
+the banks' mean register arrival at SS: the least hold was 11.4 ps into the
+top and 66.4 ps into the banks. Centering the two moves the top's registers 27
+ps earlier at FF, which is 45 ps at SS, since the clock tree's delays at SS are
+1.64 times those at FF (417 against 254 ps).
+
+The clock stage therefore sets the top's registers 45 ps ahead of the banks'
+mean register arrival at SS, on global-route estimates, to within half a
+buffer step (10 ps). Where the register tree already comes later than that, it
+delays the trunk to the banks by a buffer beside the root, so every delay
+stays on the top's side of the links. In run 16 it added two trunk buffers and
+left a lead of 37.9 ps. Before any repair, no link endpoint then had less than
+the 20 ps margin at either corner (the least at FF was 48.3 ps into the top and
+34.9 ps into the banks), so the repair before routing put no buffer on a link.
+The same check covers functional and shift paths, because the flow mode leaves
+``scan_en`` free. Its buffers go to the top's scan inputs (6,106 endpoints
+under the margin) and the port inputs (1,215).
+
+The hold stage after routing stays for whatever the repair before routing
+leaves. It repairs against the extracted parasitics only if an endpoint has
+less than 15 ps: the 2.5 ps that sign-off read below the flow's extraction in
+run 9, rounded up, and 10 ps to keep. In run 16 the least was 18.6 ps, and it
+added nothing.
 
 Port budgets of the top are the specification's: 555 ps for the request and
 response ports and 445 ps for the AHB ports, counted from the mean clock
@@ -212,9 +235,10 @@ Bank ports                                          Flat (ps)   Budget (ps)
 earliest input, before the mean clock (FF)          13          25
 ==================================================  ==========  ===========
 
-The response link needs more than its first 600 ps, because each response
-runs the length of the spine to its buffer at the south end. The bank's
-output registers leave the bank enough of the cycle for that. Every input may
+The response link needed more than its first 600 ps in release 1.0, because
+each response ran the length of the spine to its buffer at the south end. The
+bank's output registers leave the bank enough of the cycle for that. Release
+1.1 keeps the bank and its budgets as they are. Every input may
 change 25 ps before the bank's mean clock, so the bank's hold repair covers the
 top's earliest arrivals.
 
@@ -231,6 +255,18 @@ pin must stay under 590 ps at SS, measured flat. The budget is 330 ps to the
 bank pin and 230 ps inside the bank, with 30 ps to spare. The 18 SRAM clock
 pins of a bank (25 fF each) hang on the register tree, not on a tree of their
 own, so the SRAMs and their registers share their arrival.
+
+The trunk is built by script: a buffer on the spine between the clock pins of
+each row of banks, forks for the south and north pairs of rows, a buffer at
+their middle and a root beside the port, on M6 and M7 at double spacing. The
+register tree is built on the port net, with the trunk's root as one of its
+sinks. The clock stage then brings the top's registers to the lead over the
+banks that the timing section derives, with buffers beside the root: ahead of
+the register tree where the top's registers are early, ahead of the trunk
+where they are late. The insertion delay is measured flat at SS, on late
+arrivals without the on-chip variation derate, for each edge from that edge's
+own time, and the later edge counts. In run 16 the falling edge is the later
+one, at 472.0 ps.
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``amu_clock_gate``) gate the wide
 enabled registers of each bank. Every gate's enable includes reset, so gated
@@ -253,8 +289,8 @@ Floorplan
 The top is two columns of four banks on either side of a vertical spine.
 Banks 0, 2, 4 and 6 form the west column, mirrored about the Y axis, and banks
 1, 3, 5 and 7 the east column, unmirrored. Bank b sits in row b/2, counted
-from the south, so both banks of a row are the same distance from the south
-block and have the same latency.
+from the south, so both banks of a row are the same distance from the port
+pins and have the same latency.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -300,26 +336,63 @@ the channel.
 Spine and die
 ~~~~~~~~~~~~~
 
-Each bank has 244 link wires. The south row of banks sees all eight banks'
-links, 1,952 wires, pass along the spine. M3, M5 and M7 at about 60% usable
-give about 33 vertical tracks per um, so the spine is about 60 um wide. Its
-width is confirmed from the congestion map of the first top placement.
+Each bank has 244 link wires, 1,952 for the eight banks. M3, M5 and M7 at
+about 60% usable give about 33 vertical tracks per um, so the spine needs 59.2
+um and is 60.048 um wide (168.480 to 228.528 um), a multiple of the M5 and M7
+pitches beside the bank columns. Channels between banks in a column are plain
+and 10.8 um wide, so the banks stand on a row pitch of 77.76 um. The die is
+397.008 um wide.
 
-Channels between banks in a column are plain and at most 12 um wide. The die
-is 2 x 160 + 60 = 380 um wide, and 4 x 64 + 3 x 12 = 292 um of banks plus the
-south block and the north AHB block give about 360 um of height.
+Release 1.1 takes the strips across the die out of release 1.0's outline (a
+south block of 49.68 um and a north block of 21.6 um). Its die is 397.008 x
+304.56 um (120,913 um2), made of four rows of banks (4 x 66.96 um), three
+channels (3 x 10.8 um) and a margin of 2.16 um at each end. Sign-off holds it
+to 127,000 um2 as a goal.
 
-The south block under the spine holds the port buffers, both crossbars, the
-arbiters, the response buffers, the reset synchronizer and the clock pin, with
-the request and response pins on the south edge. The AHB slave and its pins
-sit at the north end.
+The south block's height follows from what has to stand below the banks. Every
+request, response, clock, reset and scan pin stands on the south edge within
+the spine, so no wire has to turn under a bank, where the banks take M1 to M6
+and M7 runs north and south only. The spine's south end between banks 0 and 1
+holds 60 x 67 um = 4,020 um2 of rows, against about 1,100 um2 of port logic
+(1,708 port and output registers at 0.3645 um2, about 1,000 port buffers and
+the crossbar selects), so no block below the banks is needed and its height is
+0. The AHB slave stands at the spine's north end between banks 6 and 7, with
+its 86 pins on the north edge over the spine, so there is no north block
+either.
 
-As placed, the placer is not fenced, and it spreads the crossbars, arbiters
-and response buffers up the spine between the bank rows, as far as the third
-row. The south strip keeps the port pins and their buffers and little else
-(see the routed picture in the README). The spine carries both the links and
-this logic with no overflow after repair, and flat timing closes with 53.6 ps
-of setup margin (run 13), so the plan's south block is not enforced.
+The pin stage takes pin slots from the track grids across the spine: every
+fourth M3 track (0.144 um), every third M5 track (0.144 um) and every third M7
+track (0.192 um). Slots within half a strap width and 0.1 um of an M5 or M7
+supply strap are left out, because a wire from a pin under a strap would have
+to leave its track before the first row. M7 also keeps 1 um clear each side of
+the clock trunk, and the clock pin takes the M5 track nearest the trunk. That
+leaves 1,058 slots for the 1,002 other south pins (95% used). The pins are
+spread evenly over the slots, west to east: ports 0 and 1, reset and scan,
+then ports 2 and 3. The AHB pins take M3 and M5 slots over the middle 30 um of
+the spine on the north edge.
+
+The top's registers are placed by the data flow, with regions found by
+instance name:
+
+================================  ==========================================  ===============
+Registers                         Region                                      Size
+================================  ==========================================  ===============
+bank b's link registers (170)     beside the lower half of bank b's pin edge,  4.05 x 33.48 um
+                                  which holds the request pins
+bank b's response buffer (419)    beside the upper half, which holds the       9.88 x 33.48 um
+                                  response pins
+AHB slave (317)                   the spine's north end, between banks 6       38.1 x 6.75 um
+                                  and 7
+================================  ==========================================  ===============
+
+Each region holds its registers at half density, with one site of padding on
+each side, and starts 1.08 um from the bank, where the rows end. Only
+registers keep their module's name in the flat netlist, and a region keeps
+every other cell out, so the selects and enables of each group gather round
+it. The port registers have no region: their pins hold them at the south end,
+and a region for them (run 14) drew 3,670 nets across the first row of banks,
+which global routing could not carry. The crossbars place themselves between
+the port registers and the link regions.
 
 Layers
 ~~~~~~
@@ -336,9 +409,14 @@ allowed orientation and are strapped from the M5 straps that cross them. The
 top adds M7, M8 and M9, joined to the banks' M6 pins through M7, and is fed at
 modelled bump points on M9.
 
-The top draws about 500 mW on 0.149 mm2, almost all of it in the banks. The
+The top draws about 500 mW on 0.121 mm2, almost all of it in the banks. The
 bumps are 16 um pads on a 40 um grid, with the supplies alternating in both
-directions. M8 and M9 carry nothing but supply, so both hold straps of 1.6 um
+directions. The compact die holds eight rows of ten bumps, 80 against release
+1.0's 90, so each bump carries about 12% more current. The rows stand 40 um
+apart with the outer ones 12.28 um inside the south and north edges, within
+half a pitch, so the banks of the first and last rows keep a row of bumps over
+them. The grid stage's drop estimate on the compact outline, before placement,
+is 0.30% on VDD and 0.29% on VSS, the same as release 1.0's. M8 and M9 carry nothing but supply, so both hold straps of 1.6 um
 in pairs at 5.28 um, the closest that the spacing rule for wide metal allows.
 A pad then covers at least two M9 straps of its own net wherever it stands,
 and it feeds each of them along the pad's width. The bank's abstract lists each
