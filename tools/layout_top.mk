@@ -69,7 +69,7 @@ top_picture: top_route
 	scripts/stage.py --stamp $(TOP_LAYOUT)/picture.stamp \
 	  --inputs $(TOP_LAYOUT)/8_place.def flow/amu_top/picture.tcl \
 	  --outputs doc/images/amu_top_placed.png \
-	  -- env QT_QPA_PLATFORM=offscreen $(TOP_ENV) openroad -no_splash -threads 4 -exit flow/amu_top/picture.tcl
+	  -- env QT_QPA_PLATFORM=offscreen $(TOP_ENV) openroad -no_splash -gui -threads 4 -exit flow/amu_top/picture.tcl
 
 top_layout: top_picture top_drop
 
