@@ -8,22 +8,42 @@ foreach flavor {L R SL} {
 read_lef $::env(BANK_LEF)
 read_def $::env(RESULTS_DIR)/[expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "8_place"}].def
 
-# Show banks, pins and the cell density without the grid
-# Single cells are under a pixel at this scale, so their density is drawn.
+# Find the spine between the bank columns
+set block [ord::get_db_block]
+set west_edge 0
+set east_edge [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "amu_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set west_edge [expr {max($west_edge, [ord::dbu_to_microns [$box xMax]])}]
+  } else {
+    set east_edge [expr {min($east_edge, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+
+# Colour the register groups by the highlight groups 0 to 4
+# Link registers green, response buffers yellow, port registers light green, output registers pink, AHB orange.
+set group 0
+foreach pattern {g_bank* g_response* g_port* g_output* u_ahb_slave*} {
+  set count [select -type Inst -name $pattern -highlight $group]
+  puts "picture: $count instances of $pattern in highlight group $group"
+  incr group
+}
+
+# Draw the spine and the banks' edges, without wires
 set options {}
 foreach {control value} {
-  "Nets/Power" false "Nets/Ground" false
-  "Layers/M6" false "Layers/M7" false "Layers/M8" false "Layers/M9" false
-  "Layers/V5" false "Layers/V6" false "Layers/V7" false "Layers/V8" false
-  "Instances/Physical/*" false "Misc/Instances/names" true
-  "Heat Maps/Placement Density" true
+  "Nets/Power" false "Nets/Ground" false "Nets/Signal" false "Nets/Clock" false
+  "Instances/Physical/*" false
 } {
   lappend options -display_option [list $control $value]
 }
-
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/images/amu_top_placed.png"}]
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 800 {*}$options $picture
+set die [$block getDieArea]
+set area [list [expr {$west_edge - 18.0}] 0 [expr {$east_edge + 18.0}] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 400 {*}$options $picture
 puts "picture: wrote $picture"
 exit
