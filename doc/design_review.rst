@@ -199,7 +199,7 @@ alone. Four findings hold, and one was rejected.
      - The default outline switches in the same change as the compact top's
        recorded sign-off run. Release 1.0 is built from its own commit after
        that.
-     - run 17, the clean ``make signoff`` with the record check passing
+     - run 19, the clean ``make signoff`` with the record check passing
    * - C2
      - With no south block and pins spread 20 um beyond the spine on each side,
        about 280 wires a side must turn towards the spine in a 2.16 um strip,

@@ -199,22 +199,30 @@ top and 66.4 ps into the banks. Centering the two moves the top's registers 27
 ps earlier at FF, which is 45 ps at SS, since the clock tree's delays at SS are
 1.64 times those at FF (417 against 254 ps).
 
-The clock stage therefore sets the top's registers 45 ps ahead of the banks'
-mean register arrival at SS, on global-route estimates, to within half a
-buffer step (10 ps). Where the register tree already comes later than that, it
+The clock stage first set the top's registers 45 ps ahead of the banks' mean
+register arrival at SS, on global-route estimates, to within half a buffer
+step (10 ps). Where the register tree already comes later than the target, it
 delays the trunk to the banks by a buffer beside the root, so every delay
-stays on the top's side of the links. In run 16 it added two trunk buffers and
-left a lead of 37.9 ps. Before any repair, no link endpoint then had less than
-the 20 ps margin at either corner (the least at FF was 48.3 ps into the top and
-34.9 ps into the banks), so the repair before routing put no buffer on a link.
-The same check covers functional and shift paths, because the flow mode leaves
-``scan_en`` free. Its buffers go to the top's scan inputs (6,106 endpoints
-under the margin) and the port inputs (1,215).
+stays on the top's side of the links. Run 16 reached a lead of 37.9 ps and
+routed with 30.4 ps of flat hold into the top, but its link registers then
+drove the request inputs of banks 4 to 7 up to 27.9 ps before the bank's mean
+clock at FF, beyond the 25 ps that the bank's frozen budget allows. Moving the
+top's registers x ps later at FF gives -27.9 + x >= -25 at the banks and
+30.4 - x >= 20 into the top, so x lies between 2.9 and 10.4 ps, a lead of
+about 21 to 33 ps at SS. The target is therefore 25 ps. With buffer steps of
+about 18 ps at SS the stage stops at 18.4 ps (run 18), which leaves 22.4 ps of
+flat hold into the top and inputs at most 18.1 ps early at the banks. Before
+any repair, no link endpoint had less than the 20 ps margin at either corner
+(the least at FF was 36.9 ps into the top and 45.3 ps into the banks), so the
+repair before routing put no buffer on a link. The same check covers
+functional and shift paths, because the flow mode leaves ``scan_en`` free. Its
+buffers go to the top's scan inputs (6,106 endpoints under the margin) and the
+port inputs (1,215).
 
 The hold stage after routing stays for whatever the repair before routing
 leaves. It repairs against the extracted parasitics only if an endpoint has
 less than 15 ps: the 2.5 ps that sign-off read below the flow's extraction in
-run 9, rounded up, and 10 ps to keep. In run 16 the least was 18.6 ps, and it
+run 9, rounded up, and 10 ps to keep. In run 18 the least was 18.9 ps, and it
 added nothing.
 
 Port budgets of the top are the specification's: 555 ps for the request and
@@ -265,8 +273,8 @@ banks that the timing section derives, with buffers beside the root: ahead of
 the register tree where the top's registers are early, ahead of the trunk
 where they are late. The insertion delay is measured flat at SS, on late
 arrivals without the on-chip variation derate, for each edge from that edge's
-own time, and the later edge counts. In run 16 the falling edge is the later
-one, at 472.0 ps.
+own time, and the later edge counts. In run 19 the falling edge is the later
+one, at 454.4 ps.
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``amu_clock_gate``) gate the wide
 enabled registers of each bank. Every gate's enable includes reset, so gated
@@ -374,16 +382,22 @@ the spine on the north edge.
 The top's registers are placed by the data flow, with regions found by
 instance name:
 
-================================  ==========================================  ===============
-Registers                         Region                                      Size
-================================  ==========================================  ===============
-bank b's link registers (170)     beside the lower half of bank b's pin edge,  4.05 x 33.48 um
+================================  ===============================================  ===============
+Registers                         Region                                           Size
+================================  ===============================================  ===============
+bank b's link registers (170)     beside the lower half of bank b's pin edge,      4.05 x 33.48 um
                                   which holds the request pins
-bank b's response buffer (419)    beside the upper half, which holds the       9.88 x 33.48 um
+bank b's response buffer (419)    beside the upper half, which holds the           9.88 x 33.48 um
                                   response pins
-AHB slave (317)                   the spine's north end, between banks 6       38.1 x 6.75 um
-                                  and 7
-================================  ==========================================  ===============
+AHB slave (317)                   the spine's north end, between banks 6 and 7     38.1 x 6.75 um
+================================  ===============================================  ===============
+
+.. image:: images/amu_top_placed.png
+   :width: 300
+
+The picture shows the placed spine of run 19 between the bank edges: link
+registers green, response buffers yellow, port registers light green, output
+registers pink and the AHB slave orange, with the other cells grey.
 
 Each region holds its registers at half density, with one site of padding on
 each side, and starts 1.08 um from the bank, where the rows end. Only

@@ -13,6 +13,7 @@ set pin_plan spine
 set placement_regions {link response ahb}
 
 # Top registers clocked ahead of the banks' mean register arrival at SS, in ps, on global-route estimates
-# Where the register tree comes later than that, the trunk to the banks is delayed.
-set register_lead 45.0
+# The lead lies between the bank's earliest-input budget and the hold margin into the top. Where the
+# register tree comes later than that, the trunk to the banks is delayed.
+set register_lead 25.0
 set trunk_delay 1
