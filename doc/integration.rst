@@ -87,8 +87,8 @@ Clock and timing
 block's clock insertion runs from the ``fab_clk`` port to every flop and SRAM
 clock pin. It is measured flat at SS, on late arrivals without the on-chip
 variation derate, for each clock edge from that edge's own time. The falling
-edge is the later one: 425.0 to 472.0 ps (skew 47.0 ps), against 393.1 to
-443.9 ps (skew 50.8 ps) for the rising edge, so the insertion delay is 472.0
+edge is the later one: 417.6 to 454.4 ps (skew 36.7 ps), against 393.0 to
+428.2 ps (skew 35.2 ps) for the rising edge, so the insertion delay is 454.4
 ps, under the 590 ps that the neighbouring port tiles balance to. The port budgets are counted from the
 mean clock arrival at the port registers:
 

@@ -205,3 +205,99 @@ sign-off's record check holds later runs within 2% of it.
      - 21,404 and 9 macros; 44,497 and 8 banks
      - as runs 10 and 12
      - :doc:`closure`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
+   * - 14
+     - 2d7f258
+     - amu_top
+     - compact outline, regions for the port, link, response and AHB registers, global route
+     - -200 (placement, ideal clocks)
+     - not read
+     - +11.4 into the top, +66.4 into the banks (FF, placement estimate)
+     - 51,641 track edges
+     - not run
+     - not read
+     - 120,913 die (397.0 x 304.6 um)
+     - :doc:`compact_top`
+   * - 15a
+     - 2d7f258, with the 45 ps lead
+     - amu_top
+     - regions for the link, response and AHB registers, global route
+     - not read
+     - not read
+     - not read
+     - 77 track edges, 101% at the tightest gcell
+     - not run
+     - 6,994 hold buffers before routing
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 15b
+     - 2d7f258, with the 45 ps lead
+     - amu_top
+     - no region, global route
+     - not read
+     - not read
+     - not read
+     - 18 track edges, 104%
+     - not run
+     - 7,496 hold buffers before routing
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 15c
+     - 2d7f258, with the 45 ps lead
+     - amu_top
+     - regions for the link and AHB registers, global route
+     - not read
+     - not read
+     - not read
+     - 20 track edges, 105%
+     - not run
+     - 8,546 hold buffers before routing
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 16
+     - 44daa0e
+     - amu_top
+     - compact outline routed with the trunk delay, flat timing, views, sign-off (all but ``levels``, which read an old bank report, and ``record``)
+     - +20.8 (sign-off), +4.3 (flat)
+     - 0
+     - +18.2 (sign-off), +17.5 (flat)
+     - 73 track edges at global route, none after routing
+     - 0
+     - 41,499 and 8 banks
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 17
+     - 69ecd68
+     - both
+     - ``make signoff`` from a clean checkout, stopped after the bank passed, because the hand-off's budget table failed on run 16's layout
+     - not read
+     - not read
+     - not read
+     - as run 16
+     - not read
+     - as run 16
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 18
+     - 62f0165
+     - amu_top
+     - compact outline with a 25 ps lead target (18.4 ps reached), routed, flat timing and budgets
+     - +18.8 (flow, extracted), +4.6 (flat)
+     - 0
+     - +18.9 (flow, extracted), +17.5 (flat); links 22.4 and 51.9 (flat)
+     - none after routing
+     - 0
+     - 41,317 and 8 banks
+     - 120,913 die
+     - :doc:`compact_top`
+   * - 19
+     - 62f0165
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, SIGNOFF PASS at both, own checks passed
+     - bank +55.4, top +12.5 (sign-off), +4.6 (flat)
+     - 0
+     - bank +16.7, top +18.2 (sign-off), +17.5 (flat)
+     - as run 18
+     - 0
+     - 21,404 and 9 macros; 41,317 and 8 banks
+     - 120,913 die (397.0 x 304.6 um)
+     - :doc:`compact_top`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``

@@ -1,7 +1,7 @@
 Compact top
 ===========
 
-Runs 14 to 17 took the top from release 1.0's outline (397.0 x 375.8 um) to
+Runs 14 to 19 took the top from release 1.0's outline (397.0 x 375.8 um) to
 the compact one of release 1.1 (397.008 x 304.560 um). The bank, the RTL, the
 constraints and the testbench did not change. The outline is selected by the
 make variable ``TOP_OUTLINE`` (``compact`` or ``wide``), and each variant ran
@@ -16,6 +16,13 @@ the port and output registers at the south end, and the AHB slave at the north
 end. Placement legalized, but global routing overflowed on 51,641 track edges,
 almost all vertical (M3, M5 and M7), in a band from y = 20 to 80 um across the
 whole spine (the tightest gcell at 144% near (214.3, 44.5) um).
+
+.. image:: images/run14_placed.png
+   :width: 300
+
+The placed spine of run 14: link registers green, response buffers yellow,
+port registers light green inside their region at the south end, output
+registers pink, the AHB slave orange and the other cells grey.
 
 A count of the nets whose pins lie on both sides of a horizontal line in the
 spine showed the cause:
@@ -77,53 +84,115 @@ outline allows it.
 Routed compact top (run 16)
 ---------------------------
 
-Run 16 is run 15a with the trunk delay. The clock stage added two buffers ahead
-of the trunk and left the top's registers 37.9 ps ahead of the banks at SS.
-No link endpoint had less than the 20 ps hold margin before repair at either
-corner (48.3 ps into the top and 34.9 ps into the banks at FF), so the repair
-before routing buffered only scan and port inputs. Detailed routing closed with
-no violation. After extraction the least hold at FF was 18.6 ps, above the 15
-ps margin of the stage after routing, which added nothing.
+Run 16 is run 15a with the trunk delay. The clock stage added three buffers
+ahead of the trunk and left the top's registers 37.9 ps ahead of the banks at
+SS. No link endpoint had less than the 20 ps hold margin before repair, and
+detailed routing closed with no violation. After extraction the least hold at
+FF was 18.6 ps, above the 15 ps margin of the stage after routing, which added
+nothing. Sign-off of the top passed every check but ``levels``, which read an
+old report of the bank, and ``record``, which had no row for the new
+configuration (top setup +20.8 ps, hold +18.2 ps, static drop 0.97%).
 
-The figures against release 1.0:
+The budget table of the hand-off then failed: the top's link registers drove
+the request inputs of banks 4 to 7 up to 27.9 ps before the bank's mean clock
+at FF, where the bank's frozen budget allows 25 ps. A clean ``make signoff`` of
+this state (run 17) was stopped for that reason after the bank had passed.
+
+Lead between the two budgets (run 18)
+-------------------------------------
+
+The plan's timing section derives the window for the lead from run 16: 21 to
+33 ps at SS between the bank's earliest-input budget and the 20 ps hold margin
+into the top. With a target of 25 ps, the clock stage stopped after two trunk
+buffers at 18.4 ps. At FF the links then read:
+
+=====================================  ==============  ==============
+Flat, FF                               Run 16          Run 18
+=====================================  ==============  ==============
+Lead at SS, global-route estimate      37.9 ps         18.4 ps
+Earliest request input at a bank       -27.9 ps        -18.1 ps
+(budget -25 ps)
+Hold into the top                      30.4 ps         22.4 ps
+Hold into the banks                    42.1 ps         51.9 ps
+Insertion delay (falling edge)         472.0 ps        454.4 ps
+=====================================  ==============  ==============
+
+Against release 1.0:
 
 =========================================  =========================  =========================
-Item                                       Run 13 (release 1.0)       Run 16
+Item                                       Run 13 (release 1.0)       Run 18
 =========================================  =========================  =========================
 Die                                        397.0 x 375.8 um,          397.008 x 304.560 um,
                                            149,211 um2                120,913 um2
 Hold buffers added after routing           2,394                      0
-Hold buffers in all                        10,091                     8,088
-Bank response register to top (FF, flat)   231 ps to 271 ps,          238 ps to 259 ps,
-                                           29.2 ps of hold            30.4 ps of hold
-Top link register to bank (FF, flat)       238 ps to 280 ps,          219 ps to 280 ps,
-                                           64.4 ps of hold            42.1 ps of hold
-Flat setup (SS) / hold (FF)                +53.6 / +17.5 ps           +4.3 / +17.5 ps
-Insertion, rising edge (SS, late)          393.6 to 442.2 ps          393.1 to 443.9 ps
-Insertion, falling edge (SS, late)         411.6 to 472.9 ps          425.0 to 472.0 ps
-Top cells placed                           44,497                     41,499
-  synthesized cells kept                   27,005                     27,068
-  clock                                    379                        377
-  setup repair                             3,849                      3,307
-  hold repair                              10,091                     8,088
-  slew and load repair                     2,253                      1,594
-  long wires                               9                          5
+Hold buffers in all                        10,091                     7,917
+Bank response register to top (FF, flat)   231 ps to 271 ps,          229 ps to 259 ps,
+                                           29.2 ps of hold            22.4 ps of hold
+Top link register to bank (FF, flat)       238 ps to 280 ps,          219 ps to 270 ps,
+                                           64.4 ps of hold            51.9 ps of hold
+Flat setup (SS) / hold (FF)                +53.6 / +17.5 ps           +4.6 / +17.5 ps
+Insertion, rising edge (SS, late)          393.6 to 442.2 ps          393.0 to 428.2 ps
+Insertion, falling edge (SS, late)         411.6 to 472.9 ps          417.6 to 454.4 ps
+Top cells placed                           44,497                     41,317
+  synthesized cells kept                   27,005                     26,970
+  clock                                    379                        376
+  setup repair                             3,849                      3,373
+  hold repair                              10,091                     7,917
+  slew and load repair                     2,253                      1,617
+  long wires                               9                          4
   port buffers                             911                        1,060
   ties                                     0                          0
 =========================================  =========================  =========================
 
+Release run (run 19)
+--------------------
+
+Run 19 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 62f0165 into an empty build folder. Its top layout is run 18's, DEF for
+DEF. Both levels gave ``SIGNOFF PASS`` (the bank 27 checks, the top 28), and
+every own check passed. From the top's sign-off report::
+
+    PASS  goals        3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS amu_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=========================  ==================  ==================
+Top, sign-off              Run 13              Run 19
+=========================  ==================  ==================
+Die area                   149,211 um2         120,913 um2
+Setup at SS                +36.6 ps            +12.5 ps
+Hold at FF                 +18.3 ps            +18.2 ps
+Static drop                0.65%               1.02%
+Placed cells               44,497              41,317
+=========================  ==================  ==================
+
+The top's worst setup path in sign-off is a request input into a port
+register (``req0_header[29]`` to ``head_header[31]`` of port 0), whose 555 ps
+of input delay counts from the mean clock arrival, as on the flat worst path.
+Why sign-off reads it 20 ps lower than run 13 was not traced further. The
+static drop rose with the smaller die's fewer
+bumps, as the plan expected, and stays under the top's 2.0% share.
+
 ``scripts/cell_kinds.py`` counts the cells by kind from the final DEF and the
 synthesized netlist. The flat hold of +17.5 ps is inside a bank in both runs.
-The flat setup of +4.3 ps is on request inputs into the port registers. Their
+The flat setup of +4.6 ps is on request inputs into the port registers. Their
 input delay counts from the mean clock arrival of the registers that the
 timing reads, and read flat that mean takes in the banks' registers, which now
-come about 38 ps after the top's: the worst path's 555 ps of input delay
-starts at 444.8 ps, while its port register is clocked at 391 ps. The top's
+come after the top's: in run 16 the worst path's 555 ps of input delay
+started at 444.8 ps, while its port register was clocked at 391 ps. The top's
 own timing counts from the top's registers alone.
 
 The slow view of the top asks 5 to 22.1 ps more than flat timing at 84 of its
-1,056 timed ports, as in release 1.0, and never less. At ``req1_header[6]``
-the difference is in the view's setup arc itself: its rising table gives -3.95
-ps at zero slew on both indices, where flat timing reads -26 ps. The
-interpolation of the table is therefore not the cause, and the cause inside
-the writer of the timing model was not found.
+1,056 timed ports in run 16 (82 ports, up to 22.3 ps, in run 19), as in
+release 1.0, and never less. The cause is
+the timer. The view is written by the router's timer, and flat timing runs in
+the static timer. Timed the way that the comparison times the view, the routed
+top with the bank's slow view gives the view's own figures in the router's
+timer (31.0 ps at ``req1_header[6]``, -34.1 ps at ``req0_header[6]``) and the
+flat figures in the static timer (9.0 and -51.9 ps), from the same netlist,
+parasitics and libraries. On the path from ``req1_header[6]`` the two timers
+agree on every slew and load, but give its two AND-OR gates (``AO32x1``) 9.4
+and 12.5 ps more delay in the router's timer. The view is therefore
+pessimistic on paths through such gates, and no fault of the view's writing
+was found.

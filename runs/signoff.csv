@@ -21,17 +21,17 @@ amu_top,bench_cycles,6344
 amu_top,bench_latency_max_cycles,9
 amu_top,bench_latency_min_cycles,9
 amu_top,bench_random_atomics_per_cycle,3.281
-amu_top,cell_area_um2,5909.48
-amu_top,core_area_um2,145891
-amu_top,die_area_um2,149211
+amu_top,cell_area_um2,5687.7
+amu_top,core_area_um2,17704.6
+amu_top,die_area_um2,120913
 amu_top,excepted_endpoints,4
 amu_top,exceptions,4
-amu_top,hold_slack_ns,0.018289
+amu_top,hold_slack_ns,0.018233
 amu_top,latency_spread_cycles,0
 amu_top,max_delays_ns,0.555
 amu_top,period_ns,1.111
-amu_top,power_mw,499.437
-amu_top,setup_slack_ns,0.036604
+amu_top,power_mw,499.188
+amu_top,setup_slack_ns,0.012477
 amu_top,synth_cells,27256
 amu_top,timed_endpoints,31936
-amu_top,wire_length_um,536929
+amu_top,wire_length_um,530997

@@ -10,49 +10,67 @@ and runs on one clock, `fab_clk`, at 0.9 GHz.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
-The picture shows the routed top, the eight banks in two columns around the
-spine, from the layout that `make signoff` built from commit 109f7ed.
+The picture shows the routed top of release 1.1, the eight banks in two
+columns around the spine, from the layout that `make signoff` built from
+commit 62f0165.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that carries this README. Its figures come from
-`make signoff` run from a clean checkout of commit 109f7ed into an empty build
-folder (run 13 in [runs/](runs/README.rst)). It built both levels from the
-sources to GDS and gave `SIGNOFF PASS` for `amu_bank` (27 checks) and for
-`amu_top` (28 checks), and every own check passed. `signoff run --release`
-then passed on both levels on that build, run from commit e84cef1 with its
-recorded figures, and nothing was open (28 and 29 checks; excerpts in
-[runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt) and
-[runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make handoff` on the
-same build produced every view that the [integration notes](doc/integration.rst)
-list. Commits after 109f7ed change only documents, run records, the recorded
-figures and the hand-off check. `signoff/pending` is empty.
+| Release | Built from | Run | Top die | Main figures |
+|---|---|---|---|---|
+| 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
+| 1.0 | 109f7ed, released at 2d01150 | 13 | 397.0 x 375.8 um, 149,211 um2 | top setup +36.6 ps, hold +18.3 ps; flat setup +53.6 ps, hold +17.5 ps; insertion 472.9 ps; static drop 0.65% top, 0.22% bank; 215,729 cells placed |
+
+Release 1.0 is built from its own commit. On later commits `TOP_OUTLINE=wide`
+still builds its outline, but the top's sign-off configuration holds the
+compact die's supply feed points and die-area goal.
+
+## Release 1.1
+
+Release 1.1 recovers the top's area with a compact outline. The RTL, the bank,
+the constraints, the testbench and every target of the specification are
+those of release 1.0. The port pins stand within the spine on the south edge,
+the AHB slave sits at the spine's north end, and the strips across the die
+above and below the banks are gone, so the die shrinks from 149,211 to 120,913
+um2. The top's registers now lead the banks' by a skew derived from the hold
+into the top and the bank's earliest-input budget, so no bank link needs a
+hold buffer and the repair after routing adds none (2,394 in release 1.0).
+
+Its figures come from `make signoff SIGNOFF_ARGS=--record` run from a clean
+checkout of commit 62f0165 into an empty build folder (run 19 in
+[runs/](runs/README.rst)). Commit 69ecd68 made the compact outline the
+default, and 62f0165 set the lead of the top's registers over the banks. It
+built both levels from the sources to GDS and gave `SIGNOFF PASS` for
+`amu_bank` (27 checks) and for `amu_top` (28 checks), and every own check
+passed. RELEASEBARS
 
 RTL is frozen at commit 504b8d2. The bank outline, fixed at RTL freeze from
 the synthesized area at 53% utilization, is a die of 166.320 x 66.960 um
-(11,137 um2), which the specification's limits hold as a goal.
+(11,137 um2), and the top's die is held under 127,000 um2. The specification's
+limits and the project's sign-off configuration hold both as goals.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Clock, bank | 0.9 GHz at SS, hold at SS and FF | setup +55.4 ps, hold +16.7 ps (sign-off, extracted) |
-| Clock, top | 0.9 GHz at SS, hold at SS and FF | setup +36.6 ps, hold +18.3 ps (sign-off, banks by their views) |
-| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | setup +53.6 ps, hold +17.5 ps (own flat timing, extracted) |
+| Clock, top | 0.9 GHz at SS, hold at SS and FF | setup +12.5 ps, hold +18.2 ps (sign-off, banks by their views) |
+| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | setup +4.6 ps, hold +17.5 ps (own flat timing, extracted) |
 | Throughput | 4 atomics per cycle (3.6 G/s) | 4.000 per cycle (bench `test=workload`) |
 | Latency, every bank | at most 12 cycles, equal | 9 cycles for all eight banks (bench `test=latency`) |
 | Uniform random throughput | reported | 3.28 per cycle (bench `test=random`) |
-| Clock insertion, flat | 590 ps max | 393.6 to 442.2 ps, skew 48.6 ps (own check) |
+| Clock insertion, flat | 590 ps max | 454.4 ps on the falling edge (417.6 to 454.4 ps, skew 36.7 ps); rising edge 393.0 to 428.2 ps (own check, SS, late arrivals, no derate) |
 | Partition utilization | 53% at RTL freeze | outline at 53% of the synthesized area; 59.3% routed |
 | Channel width | 12 um max | 10.8 um (own check) |
-| SLVT share | 35% of cells max | 0.7% (bank 0%, top 3.6%; own check) |
-| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | top 0.65%, bank 0.22%, 0.88% flat |
-| Cells | about 170,000 placed; the plan's corrected count is 140,184 synthesized | bank 14,116 synthesized, 21,404 placed; top 27,256 synthesized, 44,497 placed; 215,729 (8 banks and the top) placed in all |
+| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%; own check) |
+| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | top 1.02%, bank 0.22%, 1.24% flat |
+| Cells | about 170,000 placed; the plan's corrected count is 140,184 synthesized | bank 14,116 synthesized, 21,404 placed; top 27,256 synthesized, 41,317 placed; 212,549 (8 banks and the top) placed in all |
 | Setup / hold uncertainty | 35 ps / 10 ps | in every constraint file |
 
 Timing through the register files, the bank's power and so the IR drop rest
 on the register file's typical-only view, so those figures are estimates. Each
 register file is counted as 1.2 mW for IR. The placed counts include clock and
 repair buffers but not taps or fill. Scan, the clock trees, port buffers and
-hold repair add the cells between the synthesized and the placed counts.
+hold repair add the cells between the synthesized and the placed counts;
+[runs/compact_top.rst](runs/compact_top.rst) counts them by kind.
 
 ### Open items
 
@@ -88,15 +106,21 @@ weaknesses are known and stay open:
     (equivalent, power only);
   - top, the reset of a bank's wait-buffer age matrix: a row is cleared when
     its entry parks, and only rows of parked entries are read (equivalent).
-- The top's slow view asks 5 to 18.3 ps more than flat timing at 84 of its
-  1,056 timed ports (the largest at `req0_operand[103]`, whose rising setup
-  arc is 18 ps above flat timing while its falling arc agrees within 1 ps).
-  The view is never optimistic, and the cause was not found.
-- The top's logic spreads up the spine and is not fenced into the south block
-  that the plan drew.
-- Hold rests on a repair after routing at the top, because the global-route
-  estimate places the spine's clock at the bank pins 30 ps late at FF (see
-  [runs/closure.rst](runs/closure.rst)).
+- The top's slow view asks 5 to 22.3 ps more than flat timing at 82 of its
+  1,056 timed ports (the largest at `req1_header[7]`), and never less. The
+  view is written by the router's timer, which gives multi-input AND-OR gates
+  up to 12.5 ps more delay than the static timer that runs flat timing, on the
+  same netlist, parasitics and slews ([runs/compact_top.rst](runs/compact_top.rst)).
+  The views are left as the router writes them.
+- Flat setup leaves 4.6 ps on request inputs into the port registers. Their
+  input delay counts from the mean clock arrival of the registers that the
+  timing reads, and flat timing includes the banks' registers, which come
+  after the top's. The top's own sign-off reads +12.5 ps.
+- The top's sign-off setup margin fell from 36.6 ps (run 13) to 12.5 ps, on
+  a request input into a port register. Why it fell was not traced.
+- The port registers and the crossbars have no region: a region for the port
+  registers overflowed global routing (run 14), and their pins hold them at
+  the south end.
 
 ## Documents
 
@@ -144,9 +168,11 @@ It checks the lock files, runs the testbench, coverage and the mutants through s
 synthesizes and places the bank (stopping on an unmatched constraint, an
 unconstrained endpoint, an illegal macro or an open supply), proves the bank
 netlist equal to its RTL, runs sign-off's early checks on both levels, holds
-the placed bank to its floorplan and scan targets, and runs every own check
-on its bad input. `make signoff` builds both levels to GDS from a clean
-checkout and runs sign-off and the own checks (`SIGNOFF_ARGS=--record`
+the placed bank to its floorplan and scan targets, holds the top's pins to
+the spine, their layers and pitches, and runs every own check on its bad
+input. `make signoff` builds both levels to GDS from a clean
+checkout, the top on the outline that `TOP_OUTLINE` names (`compact`, the
+default, or `wide`), and runs sign-off and the own checks (`SIGNOFF_ARGS=--record`
 rewrites the figures that later runs are held to); `make release` applies
 sign-off's release bars to that build; `make handoff` collects the hand-off
 views and the budgets, and fails if a file that the integration notes list is
