@@ -42,7 +42,15 @@ checkout of commit 62f0165 into an empty build folder (run 19 in
 default, and 62f0165 set the lead of the top's registers over the banks. It
 built both levels from the sources to GDS and gave `SIGNOFF PASS` for
 `amu_bank` (27 checks) and for `amu_top` (28 checks), and every own check
-passed. RELEASEBARS
+passed. `signoff run --release` then passed on both levels on that build,
+run from commit db983a7 with its recorded figures, and nothing was open (28
+and 29 checks; excerpts in [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt)
+and [runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make handoff` on
+the same build produced every view that the [integration notes](doc/integration.rst)
+list, and its budget table holds every flat share within the bank's frozen
+budgets (the response link at 688.6 of 800 ps, the earliest request input
+18.1 ps before the bank's mean clock against 25 ps). `signoff/pending` is
+empty.
 
 RTL is frozen at commit 504b8d2. The bank outline, fixed at RTL freeze from
 the synthesized area at 53% utilization, is a die of 166.320 x 66.960 um
