@@ -60,7 +60,10 @@ views are made the same way from the routed bank.
 The slow view is checked against flat timing: every request, response and AHB
 port is timed both ways against an ideal clock edge at the port, with no
 outside delay, and ``view_against_flat.rpt`` gives each port group's worst
-requirement both ways and the largest difference at any one port.
+requirement both ways and the largest difference at any one port. In release
+1.1 the view asks 5 to 22.3 ps more than flat timing at 82 of the 1,056 ports,
+and never less, because the timer that writes the view gives multi-input
+AND-OR gates more delay than the static timer that runs flat timing.
 
 The abstract blocks M1 to M7 over the whole die, with the signal pins on its
 edges, and lists the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins. M8 and M9
