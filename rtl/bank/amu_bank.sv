@@ -260,7 +260,8 @@ module amu_bank
 
   amu_bank_memory u_memory (
     .fab_clk           (fab_clk),
-    .rst_n               (reset_n),
+    .rst_n             (reset_n),
+    .scan_en           (scan_en),
     .read_enable       (link_valid),
     .read_line         (link_line),
     .read_word         (link_word),

@@ -3,6 +3,7 @@
 module amu_bank_memory (
   input  logic        fab_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        read_enable,
   input  logic [7:0]  read_line,
@@ -62,6 +63,7 @@ module amu_bank_memory (
   for (genvar macro = 0; macro < 8; macro++) begin : g_data
     amu_sram_128x64 u_sram (
       .clk           (fab_clk),
+      .test_enable   (scan_en),
       .read_enable   (read_enable && read_macro == 3'(macro)),
       .read_address  (read_line[7:1]),
       .read_data     (macro_data[macro]),
@@ -77,6 +79,7 @@ module amu_bank_memory (
   // Lock table
   amu_sram_128x64 u_lock (
     .clk           (fab_clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_line[7:1]),
     .read_data     (lock_data),
