@@ -5,6 +5,7 @@ module amu_bank_arbiter
 (
   input  logic                             fab_clk,
   input  logic                             reset_active,
+  input  logic                             scan_en,
 
   input  logic [3:0]                       request,
   input  logic [3:0]                       head_aged,
@@ -30,6 +31,8 @@ module amu_bank_arbiter
   logic                        granted;
   logic [LINK_HEADER_BITS-1:0] selected_header;
   logic [OPERAND_BITS-1:0]     selected_operand;
+  logic                        link_loaded;
+  logic                        link_clock;
 
   // Keep the aged ports that no other aged port has outwaited
   always_comb begin
@@ -75,7 +78,22 @@ module amu_bank_arbiter
     end
   end
 
+  // Clock the link only around a grant
+  // An idle link register holds zeros. Its gate opens while a port asks for the bank, which covers every
+  // grant without waiting for the arbiter, and in the cycle after a grant to clear the link. That cycle has
+  // its own register, because a grant in reset loads the link without setting link_valid.
   always_ff @(posedge fab_clk) begin
+    link_loaded <= granted;
+  end
+
+  amu_clock_gate u_link_gate (
+    .clk(fab_clk),
+    .enable(request != '0 || link_loaded || reset_active),
+    .test_enable(scan_en),
+    .gated_clk(link_clock)
+  );
+
+  always_ff @(posedge link_clock) begin
     link_header <= selected_header;
     link_operand <= selected_operand;
   end

@@ -5,6 +5,7 @@ module amu_port_buffer
 (
   input  logic                        fab_clk,
   input  logic                        reset_active,
+  input  logic                        scan_en,
 
   input  logic                        req_valid,
   output logic                        req_ready,
@@ -38,6 +39,8 @@ module amu_port_buffer
   logic                        incoming_to_head;
   logic                        head_valid_next;
   logic                        tail_valid_next;
+  logic                        head_clock;
+  logic                        tail_clock;
 
   // Gate the port while in reset
   assign req_ready = ready_q && !reset_active;
@@ -70,7 +73,16 @@ module amu_port_buffer
   end
 
   // Head entry
-  always_ff @(posedge fab_clk) begin
+  // The head changes only when it is granted or empty, so its gate opens on those and never waits on
+  // req_valid. The head keeps its own enable, because an open gate does not mean an accepted request.
+  amu_clock_gate u_head_gate (
+    .clk(fab_clk),
+    .enable(head_grant || !head_valid || reset_active),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (head_grant && tail_valid) begin
       head_bank <= tail_bank;
       head_header <= tail_header;
@@ -83,12 +95,20 @@ module amu_port_buffer
   end
 
   // Tail entry
-  always_ff @(posedge fab_clk) begin
-    if (accepted && !incoming_to_head) begin
-      tail_bank <= req_header[7:5];
-      tail_header <= incoming_header;
-      tail_operand <= req_operand;
-    end
+  // A request can enter the tail only while the head is valid and the tail empty. The gate opens on that
+  // state, and the tail then takes the port's request whether or not it is accepted, since the tail is
+  // read only while it is valid.
+  amu_clock_gate u_tail_gate (
+    .clk(fab_clk),
+    .enable((head_valid && !tail_valid) || reset_active),
+    .test_enable(scan_en),
+    .gated_clk(tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    tail_bank <= req_header[7:5];
+    tail_header <= incoming_header;
+    tail_operand <= req_operand;
   end
 
   // Count the cycles the head has waited, saturating

@@ -5,6 +5,7 @@ module amu_response_buffer
 (
   input  logic                    fab_clk,
   input  logic                    reset_active,
+  input  logic                    scan_en,
 
   input  logic                    bank_rsp_valid,
   input  logic [PAYLOAD_BITS-1:0] bank_rsp_payload,
@@ -24,12 +25,24 @@ module amu_response_buffer
   logic                                          head_valid;
 
   // Store every response, since the bank sends only with a credit
-  always_ff @(posedge fab_clk) begin
-    for (int i = 0; i < RSP_BUFFER_DEPTH; i++) begin
-      if (bank_rsp_valid && write_select[i]) begin
-        entries[i] <= bank_rsp_payload;
-      end
+  // These gates leave reset out of their enable. The entries have no reset, and the head shows an entry
+  // even while the buffer is empty, so loading them in reset would change what it shows.
+  for (genvar i = 0; i < RSP_BUFFER_DEPTH; i++) begin : g_entry
+    logic                    entry_clock;
+    logic [PAYLOAD_BITS-1:0] stored;
+
+    amu_clock_gate u_entry_gate (
+      .clk(fab_clk),
+      .enable(bank_rsp_valid && write_select[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= bank_rsp_payload;
     end
+
+    assign entries[i] = stored;
   end
 
   // Rotate the one-hot pointers

@@ -139,6 +139,7 @@ module amu_top
     amu_port_buffer u_port_buffer (
       .fab_clk(fab_clk),
       .reset_active(reset_active),
+      .scan_en(scan_en),
       .req_valid(req_valid[p]),
       .req_ready(req_ready[p]),
       .req_header(req_header[p]),
@@ -179,6 +180,7 @@ module amu_top
     amu_bank_arbiter u_bank_arbiter (
       .fab_clk(fab_clk),
       .reset_active(reset_active),
+      .scan_en(scan_en),
       .request(bank_request[b]),
       .head_aged(head_aged),
       .outwaited(outwaited),
@@ -336,6 +338,7 @@ module amu_top
     amu_response_buffer u_response_buffer (
       .fab_clk(fab_clk),
       .reset_active(reset_active),
+      .scan_en(scan_en),
       .bank_rsp_valid(bank_rsp_valid[b]),
       .bank_rsp_payload(bank_rsp_payload[b]),
       .bank_rsp_credit(bank_rsp_credit[b]),
