@@ -12,27 +12,33 @@ set dbu [$block getDefUnits]
 estimate_parasitics -placement
 buffer_ports
 
-# Move each SRAM's clock pins off fab_clk onto a buffer beside them.
-# Left on fab_clk, the SRAMs get a macro tree of their own, clocked apart from their registers.
-# Behind a buffer they are balanced with the flops, and the buffer hangs on a leaf of the register tree.
+# Place each SRAM clock pin's gate beside the pin
+# The gate is then the only cell between a leaf of the register tree and the pin, so that the pin is
+# balanced with the flops and not given a macro tree of its own.
 foreach inst [macro_instances] {
-  set pin_x 0.0
-  set pin_y 0.0
-  set loads {}
-  foreach name $macro_clock_pins {
-    set box [[$inst findITerm $name] getBBox]
-    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $macro_clock_pins]}]
-    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $macro_clock_pins]}]
-    lappend loads [get_pins [$inst getName]/$name]
-  }
   set macro_box [$inst getBBox]
-  set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2.0 ? 1 : -1}]
-  set x [expr {$pin_x / $dbu + $side * ($macro_halo + 1.0)}]
-  set y [expr {$pin_y / $dbu}]
-  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ stem
-  insert_buffer -buffer_cell $macro_clock_buffer -net [get_nets fab_clk] -load_pins $loads \
-    -location [list $x $y] -buffer_name clkbuf_macro_$stem -net_name clknet_macro_$stem
-  puts [format "cts: %s clocked through a buffer at %.1f %.1f um" [$inst getName] $x $y]
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+      error "cts: [$inst getName]/$name is not driven by a clock gate"
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+    set width [[$driver getMaster] getWidth]
+    set x [expr {$pin_x + $side * round(($macro_halo + 1.0) * $dbu) - ($side < 0 ? $width : 0)}]
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
+    puts [format "cts: %s beside %s/%s at %.1f %.1f um" [$driver getName] [$inst getName] $name \
+      [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  }
 }
 detailed_placement
 
@@ -43,6 +49,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Legalize the tree
 detailed_placement
+
+# Stitch the chains again by clock leaf, so that a scan link rarely crosses between branches
+source [file join [file dirname [info script]] scan_tree_stitch.tcl]
 
 # Read the constraints again, so that port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1

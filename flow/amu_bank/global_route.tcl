@@ -18,7 +18,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

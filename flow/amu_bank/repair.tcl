@@ -15,10 +15,15 @@ repair_design
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 report_corners setup
-# Scan shift paths run straight from QN to SI and take most of the hold buffers, so the default cap is too low.
+# Repair hold of the functional paths, with the scan inputs' checks off, then of the scan links.
+# Each group has its own margin, from how far extraction moved its hold below this stage's estimate.
 # The delay cells are freed for this step alone, since one of them stands for two or three buffers.
 unset_dont_use $hold_cells
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_corners functional_hold
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
 report_corners hold
 set_dont_use $hold_cells
 

@@ -54,12 +54,14 @@ set clock_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Repair, in ps
 set setup_margin 10
-# Hold repair aims 20 ps clear, since sign-off read hold up to 7 ps below the flow's estimate
+# Hold margins, from the drop between the repair stage's estimate and extracted hold (run 19).
+# Functional paths dropped up to 7.5 ps and keep 20 ps. Scan links, chained within a clock leaf,
+# dropped up to 6.0 ps and get 8 ps.
 set hold_margin 20
+set scan_hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 50
 
