@@ -126,15 +126,29 @@ foreach name $trunk_buffers {
 }
 puts "cts: trunk nets [join $trunk_nets {, }]"
 
-# Build the register tree on the port net
-# The trunk root is one of its sinks. The tree allows for the trunk and the bank's latency from its Liberty
-# behind it, but on placement estimates, so the step after it trims the balance.
+# Build the register tree with the trunk taken off the port net
+# Left on the port net, the trunk root is a sink that carries the bank's latency, and the tree delays
+# every register to meet it. With the gated branches balanced too, that put the top's registers 44 ps
+# after the banks (run 22), and delaying the trunk to restore the lead took the banks close to the
+# insertion cap. Built alone, the tree gives the top's registers their own latency, and the step
+# after it delays them to the lead. With the trunk off, the tree is built through the clock gates of
+# the port, response and link registers and balances their branches with the rest.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 functional_mode 1
-clock_tree_synthesis -clk_nets fab_clk -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
+
+set trunk_input [[$block findInst $root_buffer] findITerm A]
+set port_net [$trunk_input getNet]
+unset_dont_touch [get_cells $root_buffer]
+$trunk_input disconnect
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# Hang the trunk on the port net again, beside the register tree's root
+$trunk_input connect $port_net
+set_dont_touch [get_cells $root_buffer]
+puts "cts: trunk root on [$port_net getName] again"
 
 # Legalize the tree
 detailed_placement
@@ -142,8 +156,8 @@ detailed_placement
 # Read the bank's own latency from its Liberty, at the slew on its clock pin
 # Its min_clock_tree_path and max_clock_tree_path give the earliest and the latest of its registers, and
 # the top's registers aim at the middle.
-proc bank_clock_latency {slew} {
-  set channel [open $::env(BANK_LIB)]
+proc bank_clock_latency {slew {library BANK_LIB}} {
+  set channel [open $::env($library)]
   set text [read $channel]
   close $channel
   set sum 0.0
@@ -164,25 +178,31 @@ proc bank_clock_latency {slew} {
   return [expr {$sum / 2}]
 }
 
-# Compare the banks' registers with the top's, in ps at SS
-proc clock_imbalance {} {
+# Compare the banks' registers with the top's, in ps, on late arrivals at SS or early arrivals at FF
+proc clock_imbalance {{check max}} {
+  set library [dict get {max BANK_LIB min BANK_FAST_LIB} $check]
   set bank_sum 0.0
   set banks [get_pins -hierarchical */fab_clk]
   foreach pin $banks {
-    set bank_sum [expr {$bank_sum + [get_property $pin arrival_max_rise] \
-      + [bank_clock_latency [get_property $pin slew_max_rise]]}]
+    set bank_sum [expr {$bank_sum + [get_property $pin arrival_${check}_rise] \
+      + [bank_clock_latency [get_property $pin slew_${check}_rise] $library]}]
   }
   set register_sum 0.0
   set registers 0
   foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "amu_bank"} {
-      set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+      set register_sum [expr {$register_sum + [get_property $pin arrival_${check}_rise]}]
       incr registers
     }
   }
   set bank_mean [expr {$bank_sum / [llength $banks]}]
   set register_mean [expr {$register_sum / $registers}]
-  puts [format "cts: bank registers at %.1f ps, top registers at %.1f ps" $bank_mean $register_mean]
+  set corner [dict get {max SS min FF} $check]
+  puts [format "cts: %s bank registers at %.1f ps, top registers at %.1f ps" $corner $bank_mean $register_mean]
+  if {$check eq "max"} {
+    set ::bank_mean $bank_mean
+    set ::register_mean $register_mean
+  }
   return [expr {$bank_mean - $register_mean}]
 }
 
@@ -191,15 +211,15 @@ proc clock_imbalance {} {
 # global routes. Each round puts one buffer, beside the root, ahead of the register tree where the top's
 # registers are early, or ahead of the trunk where the outline lets the banks be delayed.
 set delay_buffer BUFx12f_ASAP7_75t_L
-set root_driver [driver_of $root_buffer/A]
-set root_box [[$block findInst $root_driver] getBBox]
+set root_box [[$block findInst $root_buffer] getBBox]
 set root_x [ord::dbu_to_microns [$root_box xMin]]
 set root_y [ord::dbu_to_microns [$root_box yMin]]
 set step 20.0
 set_global_routing_layer_adjustment M2-M7 0.25
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
+  clock_imbalance min
   set imbalance [clock_imbalance]
   if {$imbalance >= $register_lead + $step / 2} {
     set net [get_nets -of_objects [get_pins $root_buffer/A]]
@@ -224,6 +244,68 @@ for {set round 0} {$round < 8} {incr round} {
   detailed_placement
 }
 check_placement -verbose
+
+# Bring the port and output registers to the flat mean arrival
+# The ingress tiles balance to the flat mean that the port budgets count from, and the banks' registers
+# make up most of it. At the south end of the trunk these registers come early, which the request
+# inputs lose in setup. Each round puts one buffer ahead of the port registers on each of their leaves.
+# A bank has 4,897 flops and 18 register-file clock pins.
+set bank_registers 4915
+set top_registers [llength [all_registers -clock_pins]]
+proc port_clock_pins {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^g_(port|output)} [get_full_name $cell]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match ICG* [get_property $driver ref_name]]} {
+      set pin [get_pins [get_full_name $driver]/CLK]
+      set net [get_nets -of_objects $pin]
+    }
+    dict lappend leaves [get_full_name $net] $pin
+  }
+  dict for {net pins} $leaves {
+    dict set leaves $net [lsort -unique $pins]
+  }
+  return $leaves
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+for {set round 0} {$round < 5} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set imbalance [clock_imbalance]
+  set bank_mean $::bank_mean
+  set top_mean $::register_mean
+  set flat_mean [expr {(8 * $bank_registers * $bank_mean + $top_registers * $top_mean) / (8 * $bank_registers + $top_registers)}]
+  set leaves [port_clock_pins]
+  set port_pins [concat {*}[dict values $leaves]]
+  set port_mean [mean_arrival $port_pins]
+  puts [format "cts: port registers at %.1f ps, flat mean %.1f ps, %d leaves" $port_mean $flat_mean [dict size $leaves]]
+  if {$port_mean >= $flat_mean - $step / 2} {
+    break
+  }
+  set index 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+      -buffer_name clk_port_delay${round}_$index -net_name clknet_port_delay${round}_$index
+    incr index
+  }
+  detailed_placement
+}
+check_placement -verbose
+
+# Stitch the top's chain segments again by clock leaf, so that a scan link rarely crosses between branches
+source $::env(FLOW_DIR)/tree_stitch.tcl
+detailed_placement
 
 # Read the constraints again, so that port budgets count from the mean arrival at the registers
 functional_mode 0

@@ -174,5 +174,39 @@ dict for {key outside} $bank_groups {
 }
 close $channel
 
+# Write the clock arrivals that the port budgets count from
+# The flat mean over every register, banks included, is the arrival that the ingress tiles balance to.
+# The top's own mean is what the top's sign-off counts from, and the port and output registers should
+# stand close to the flat mean.
+set groups [dict create flat {} top {} port {} output {}]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  dict lappend groups flat $arrival
+  if {![string match u_bank* $name]} {
+    dict lappend groups top $arrival
+  }
+  if {[string match g_port* $name]} {
+    dict lappend groups port $arrival
+  } elseif {[string match g_output* $name]} {
+    dict lappend groups output $arrival
+  }
+}
+set channel [open $reports/flat_arrivals_$corner.rpt w]
+puts $channel "Clock arrivals at $process, rising edge, late, ps"
+dict for {group values} $groups {
+  if {[llength $values] == 0} {
+    error "flat-timing: no $group registers"
+  }
+  set line [format "flat-timing: %-6s registers %6d, mean %6.1f, from %6.1f to %6.1f ps" $group [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  puts $line
+  puts $channel $line
+}
+close $channel
+
 report_clock_latency -include_internal_latency -digits 1 >> $report
 puts "flat-timing: report in $report"

@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin 30
 functional_mode 0
 set hold_cells {HB*xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+repair_functional_then_scan_hold 30
 set_dont_use $hold_cells
 
 # Buffer again every input whose port buffer setup repair took out

@@ -9,14 +9,20 @@ report_corners extracted
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
-# Repair only where hold misses the margin
+# Repair only where hold misses the margin of its group
 # The global-route estimate can put the spine's clock at the bank pins late at FF, so the paths from the
 # banks into the top may carry less hold than the repair before routing saw. The repair is not asked to
-# pad endpoints that meet the margin.
-set hold_margin 15
+# pad endpoints that meet the margin. Scan links are read on extracted wires here, so a few ps serve them.
+set functional_eco_margin 15
+set scan_eco_margin 5
+set scan_checks [get_lib_cells */SDFH*]
+set_disable_timing -from CLK -to SI $scan_checks
+set worst_functional [worst_slack -min]
+unset_disable_timing -from CLK -to SI $scan_checks
 set worst_hold [worst_slack -min]
-if {$worst_hold >= $hold_margin} {
-  puts [format "hold-eco: worst hold %.1f ps meets the %d ps margin, nothing to repair" $worst_hold $hold_margin]
+puts [format "hold-eco: worst hold %.1f ps on functional paths, %.1f ps on all" $worst_functional $worst_hold]
+if {$worst_functional >= $functional_eco_margin && $worst_hold >= $scan_eco_margin} {
+  puts "hold-eco: every group meets its margin ($functional_eco_margin ps functional, $scan_eco_margin ps scan), nothing to repair"
   save_stage 13_eco
   exit
 }
@@ -38,7 +44,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set hold_cells {HB*xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_functional_then_scan_hold 5 $functional_eco_margin $scan_eco_margin
 set_dont_use $hold_cells
 detailed_placement
 foreach inst $placed {

@@ -130,6 +130,25 @@ proc save_stage {name} {
   write_def $::results/$name.def
 }
 
+# Repair hold of the functional paths, with the scan inputs' checks off, then of the scan links.
+# Each group has its own margin, from how far extraction moved its hold below the repair stage's estimate
+# in run 19: functional paths up to 12.7 ps, scan links up to 10.3 ps.
+set hold_margin 20
+set scan_hold_margin 12
+proc repair_functional_then_scan_hold {buffer_percent {functional_margin ""} {scan_margin ""}} {
+  if {$functional_margin eq ""} {
+    set functional_margin $::hold_margin
+  }
+  if {$scan_margin eq ""} {
+    set scan_margin $::scan_hold_margin
+  }
+  set scan_checks [get_lib_cells */SDFH*]
+  set_disable_timing -from CLK -to SI $scan_checks
+  repair_timing -hold -hold_margin $functional_margin -max_buffer_percent $buffer_percent
+  unset_disable_timing -from CLK -to SI $scan_checks
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent $buffer_percent
+}
+
 # Keep repairs off the thin and scan cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
