@@ -43,7 +43,7 @@ $(eval $(call bank_stage,global_place,bank_grid,$(BANK_WORK)/6_grid.odb $(BANK_L
 $(eval $(call bank_stage,detail_place,bank_global_place,$(BANK_WORK)/7_global_place.odb,$(BANK_WORK)/8_detail_place.odb $(BANK_WORK)/8_detail_place.def $(BANK_WORK)/placed.def))
 $(eval $(call bank_stage,report,bank_detail_place,$(BANK_WORK)/8_detail_place.odb $(BANK_LAYOUT_SDC),$(BANK_WORK)/placed_timing.rpt))
 
-$(eval $(call bank_stage,cts,bank_detail_place,$(BANK_WORK)/8_detail_place.odb $(BANK_LAYOUT_SDC),$(BANK_WORK)/10_cts.odb,$(BANK_ROUTE_THREADS)))
+$(eval $(call bank_stage,cts,bank_detail_place,$(BANK_WORK)/8_detail_place.odb $(BANK_LAYOUT_SDC) $(BANK_FLOW)/scan_tree_stitch.tcl,$(BANK_WORK)/10_cts.odb $(BANK_WORK)/scan_chains_tree.txt,$(BANK_ROUTE_THREADS)))
 $(eval $(call bank_stage,repair,bank_cts,$(BANK_WORK)/10_cts.odb $(BANK_LAYOUT_SDC),$(BANK_WORK)/11_repair.odb,$(BANK_ROUTE_THREADS)))
 $(eval $(call bank_stage,global_route,bank_repair,$(BANK_WORK)/11_repair.odb,$(BANK_WORK)/12_global_route.odb,$(BANK_ROUTE_THREADS)))
 $(eval $(call bank_stage,route,bank_global_route,$(BANK_WORK)/12_global_route.odb,$(BANK_WORK)/13_route.odb,$(BANK_ROUTE_THREADS)))

@@ -86,7 +86,7 @@ bank_abstract: bank_detail_place
   top_routed_picture top_routed
 
 top_cts: top_place
-	$(call TOP_STAGE,10_cts,$(TOP_LAYOUT)/8_place.odb $(TOP_LAYOUT_SDC),cts)
+	$(call TOP_STAGE,10_cts,$(TOP_LAYOUT)/8_place.odb $(TOP_LAYOUT_SDC) flow/amu_top/tree_stitch.tcl,cts)
 
 top_repair: top_cts
 	$(call TOP_STAGE,11_repair,$(TOP_LAYOUT)/10_cts.odb $(TOP_LAYOUT_SDC),repair)
@@ -133,7 +133,7 @@ top_flat_timing: top_finish
 	  scripts/stage.py --stamp $(TOP_LAYOUT)/flat_timing_$$corner.stamp \
 	    --inputs flow/amu_top/flat_timing.tcl $(TOP_MODE_SDC) constraints/amu_top_common.sdc constraints/margins.sdc \
 	    $(TOP_FINAL)/amu_top.v $(TOP_FINAL)/amu_top.spef $(TOP_BANK_FINAL)/amu_bank.v $(TOP_BANK_FINAL)/amu_bank.spef \
-	    --outputs $(TOP_REPORTS)/flat_timing_$$corner.rpt $(TOP_REPORTS)/flat_outside_$$corner.csv \
+	    --outputs $(TOP_REPORTS)/flat_timing_$$corner.rpt $(TOP_REPORTS)/flat_outside_$$corner.csv $(TOP_REPORTS)/flat_arrivals_$$corner.rpt \
 	    -- env PLATFORM_DIR=$(TOP_PLATFORM) FINAL_DIR=$(TOP_FINAL) BANK_FINAL=$(TOP_BANK_FINAL) \
 	    REPORTS_DIR=$(TOP_REPORTS) MODE_SDC=$(TOP_MODE_SDC) FLAT_CORNER=$$corner \
 	    $(TOP_TIMING_TOOL) -no_init -no_splash -threads 4 -exit flow/amu_top/flat_timing.tcl || exit 1; \
