@@ -66,7 +66,8 @@ ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan check-
 	@echo "ci: every check passed"
 
 # Own checks on the final layouts
-FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=build/amu_top/final/amu_top.def
+FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=build/amu_top/final/amu_top.def \
+  CHECK_BANK_CHAINS=build/amu_bank/layout/scan_chains_tree.txt CHECK_TOP_CHAINS=build/amu_top/layout/scan_chains_tree.txt
 
 own-checks:
 	@failed=""; \
