@@ -7,7 +7,7 @@ import sys
 
 KINDS = [
     ("clock", re.compile(r"^(clkbuf|clkload|clk_|cts_)")),
-    ("hold repair", re.compile(r"^hold\d")),
+    ("hold repair", re.compile(r"^(hold|port_hold)\d")),
     ("setup repair", re.compile(r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d")),
     ("slew and load", re.compile(r"^load_slew\d")),
     ("long wires", re.compile(r"^(max_length|wire)\d")),

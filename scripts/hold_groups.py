@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_breakdown import Graph, InputError, base_pin, need, read_liberty, read_netlist, table  # noqa: E402
 
 TAG = "hold-groups"
-HOLD = re.compile(r"^hold\d+$")
+HOLD = re.compile(r"^(hold\d+|port_hold\d+_\d+)$")
 SCAN_PINS = {"SI", "scan_in"}
 SCAN_PORTS = re.compile(r"^scan_out(\[\d+\])?$")
 BLOCKS = {"amu_bank"}

@@ -16,7 +16,7 @@ PHYSICAL = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_|DECAP_)")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^(INV|CKINV)")
 KIND_NAMES = [
-    ("hold buffer", re.compile(r"^hold\d+$")),
+    ("hold buffer", re.compile(r"^(hold\d+|port_hold\d+_\d+)$")),
     ("port buffer", re.compile(r"^(input|output)\d+$|^(input|output)_")),
     ("setup repair", re.compile(r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d+$")),
     ("slew and load repair", re.compile(r"^load_slew\d+$")),
