@@ -17,6 +17,9 @@ include model/model.mk
 # Own checks
 include scripts/checks.mk
 
+# Proofs of the changed modules against release 1.1
+include proofs/proofs.mk
+
 # Sign-off
 SIGNOFF_LEVELS := amu_bank amu_top
 SIGNOFF_FUNCTION := lock,design,bench
@@ -38,6 +41,7 @@ help:
 	@echo "make reset-xcheck     four-state reset simulation"
 	@echo "make insertion-delay  flat clock insertion delay against the cap"
 	@echo "make check-own-faults each own check on its bad input"
+	@echo "make prove-release    each changed module proved equal to release 1.1 (also prove-release-faults)"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics, constraints and budgets of both levels"
@@ -62,7 +66,8 @@ early: synth-top bank_detail_place
 check-floorplan: bank_detail_place
 	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
 
-ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan check-top-pins flow-check-faults check-own-faults
+ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan check-top-pins flow-check-faults check-own-faults \
+  prove-release prove-release-faults
 	@echo "ci: every check passed"
 
 # Own checks on the final layouts
@@ -108,7 +113,8 @@ handoff: bank_routed top_routed
 	cp build/amu_top/final/amu_top.gds build/amu_top/final/amu_top.v build/amu_top/final/amu_top.spef \
 	  build/amu_top/abstract/amu_top.lef build/amu_top/abstract/amu_top_*.lib \
 	  constraints/amu_top_func.sdc constraints/amu_top_shift.sdc constraints/amu_top_common.sdc constraints/margins.sdc \
-	  build/amu_top/reports/flat_timing_*.rpt build/amu_top/reports/view_against_flat.rpt $(HANDOFF)/amu_top/
+	  build/amu_top/reports/flat_timing_*.rpt build/amu_top/reports/flat_arrivals_*.rpt \
+	  build/amu_top/reports/view_against_flat.rpt $(HANDOFF)/amu_top/
 
 	# Write the budgets of both levels beside the top's flat share at each bank
 	$(PYTHON) scripts/budgets.py --bank-sdc constraints/amu_bank_common.sdc \
