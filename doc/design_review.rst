@@ -235,3 +235,72 @@ alone. Four findings hold, and one was rejected.
      - minor
      - The spine stays 60 um, and M7 pins stand 0.192 um apart.
      - the plan's spine derivation; ``check-top-pins`` (pin pitch by layer)
+
+Release 1.2: power and area recovery
+------------------------------------
+
+The plan for the power release was reviewed from the requirements and the plan
+alone. Four findings hold, and two hold in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The hand-off names no single clock arrival. It gives the insertion
+       delay (454.4 ps) while flat timing counts the port budgets from the
+       flat mean and port 0's register is clocked earlier, so a tile that
+       balances to the insertion delay costs the request inputs about 60 ps.
+       The claimed case, tiles balanced to the 590 ps cap, does not arise.
+     - moderate, in part
+     - The integration notes name the flat mean as the arrival that the
+       tiles balance to, with the top run's own mean and the port registers'
+       arrival range beside it. The clock stage brings the port and output
+       registers to the flat mean.
+     - flat timing and the top's sign-off of run 24; the arrival table in the
+       integration notes
+   * - P2
+     - The top's 7,917 hold buffers were not traced to their groups, and the
+       lead of the top's registers was set before the bank's tree changed.
+     - moderate, in part
+     - Hold buffers counted by group at both levels before any change (scan
+       links took 4,829 in each bank and 6,199 at the top, no link endpoint
+       took any). Chains stitched by clock leaf, with a margin for each group
+       from the measured drop. The lead is set after the bank's final tree.
+     - run record "Release 1.1 power and cell breakdown"; the hold buffer
+       table of run 24
+   * - P3
+     - Nothing compares the changed RTL with release 1.1: a gate enable that
+       misses a write passes the testbench that this release may not change.
+     - serious
+     - Each changed module is proved sequentially equal to its release 1.1
+       version at its ports, with the gates modelled by their enables,
+       on smtbmc with z3 where a 64-bit sum is in the cone. A proof that does
+       not close fails.
+     - ``make prove-release`` and ``make prove-release-faults``
+   * - P4
+     - Sign-off counts 1.2 mW for each register file, so macro enables were
+       said not to move the figure, and the banks must give most of the cut.
+     - minor
+     - The breakdown shows that the view also charges every clock edge at
+       both ports (43.5 mW a bank), which does move the figure: each port's
+       clock is gated by its enable. The fixed 10.8 mW a bank stays.
+     - power by kind and unit in the breakdown record and in run 24
+   * - P5
+     - Operand isolation of the ALU would put a gate into the one-cycle loop
+       while its operand registers are already gated.
+     - minor
+     - Dropped: the ALU takes 0.27 mW of the bank's 59.8 mW.
+     - the bank's power by unit in the breakdown record
+   * - P6
+     - Gating the port and response buffers explains only part of the trial's
+       7,573 fewer cells, so a target of 20,000 cells is not derived.
+     - minor
+     - The reduction is broken down by cell type (hold multiplexers and their
+       inverters of 3,880 gated bits) and the target is at most 21,000 cells.
+     - the top's ``synth_cells`` goal in sign-off; the cell table of run 24

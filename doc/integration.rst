@@ -28,6 +28,8 @@ File                                    Content
 ``amu_top/*.sdc``                       constraints by mode (func, shift)
 ``amu_top/flat_timing_*``               flat timing across both levels, setup at SS and hold at FF, with the top's share of
                                         every bank port
+``amu_top/flat_arrivals_*.rpt``         flat clock arrivals at SS and FF: the flat mean, the top's own mean, and the
+                                        port and output registers
 ``amu_top/view_against_flat.rpt``       the slow top view against flat timing at every request, response and AHB port
 ``amu_top/insertion_delay_top.rpt``     flat clock insertion to every flop and SRAM clock pin
 ``amu_top/latency_per_bank.txt``        the testbench's uncontended latency of each bank
@@ -61,9 +63,11 @@ The slow view is checked against flat timing: every request, response and AHB
 port is timed both ways against an ideal clock edge at the port, with no
 outside delay, and ``view_against_flat.rpt`` gives each port group's worst
 requirement both ways and the largest difference at any one port. In release
-1.1 the view asks 5 to 22.3 ps more than flat timing at 82 of the 1,056 ports,
-and never less, because the timer that writes the view gives multi-input
-AND-OR gates more delay than the static timer that runs flat timing.
+1.2 (run 24) the view asks up to 14.3 ps more than flat timing on the request
+inputs (at ``req1_operand[113]``), up to 3.9 ps more elsewhere, and at most
+0.1 ps less, because the timer that writes the view gives multi-input AND-OR
+gates more delay than the static timer that runs flat timing. Release 1.1
+asked up to 22.3 ps more.
 
 The abstract blocks M1 to M7 over the whole die, with the signal pins on its
 edges, and lists the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins. M8 and M9
@@ -90,10 +94,27 @@ Clock and timing
 block's clock insertion runs from the ``fab_clk`` port to every flop and SRAM
 clock pin. It is measured flat at SS, on late arrivals without the on-chip
 variation derate, for each clock edge from that edge's own time. The falling
-edge is the later one: 417.6 to 454.4 ps (skew 36.7 ps), against 393.0 to
-428.2 ps (skew 35.2 ps) for the rising edge, so the insertion delay is 454.4
-ps, under the 590 ps that the neighbouring port tiles balance to. The port budgets are counted from the
-mean clock arrival at the port registers:
+edge is the later one: 344.6 to 391.9 ps (skew 47.3 ps), against 326.2 to
+372.6 ps for the rising edge, so the insertion delay is 391.9 ps, under the
+590 ps cap.
+
+Balance your port tiles to the flat mean arrival in the table below. It is the
+mean clock arrival over every register of both levels, the arrival from which
+flat timing counts the port budgets. The port and output registers are clocked
+close to it, 15.9 ps before it on average at SS and 14.6 ps at FF. The top's own
+sign-off counts the port budgets from the mean over the top's registers alone,
+which comes earlier still. The figures are from run 24:
+
+==========================================  ==============  ==============
+Clock arrival, rising edge, late (ps)       SS              FF
+==========================================  ==============  ==============
+flat mean, to balance the tiles to          377.9           240.6
+mean of the top's own registers             360.5           223.4
+port registers (``reqP_`` side)             355.8 to 368.6  219.6 to 231.3
+output registers (``rspP_`` side)           350.9 to 369.9  219.2 to 228.4
+==========================================  ==============  ==============
+
+The port budgets count from the mean clock arrival at the registers:
 
 ==================================  =================  ==================
 Ports                               Input delay (ps)   Output delay (ps)
@@ -119,6 +140,13 @@ x = 12.8 um and every 40 um after it. The pad centres are listed in
 ``flow/amu_top/bumps_compact.txt``. Each pad is modelled by feed points 2 um apart on
 every M9 strap of its net that it covers. Static IR drop is budgeted at 2.0% in
 the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
+
+On the sign-off workload (four requests a cycle at 1.111 ns) the block draws
+175.0 mW, 19.9 mW in each bank and 15.6 mW in the top's own cells, with a
+static drop of 0.80% in the top and 0.15% in the bank (run 24). These figures
+rest on the register file's typical-only view and are estimates. Each
+register file's read and write clocks are gated by the port's enable, so the
+figure follows the workload's SRAM traffic.
 
 Each M6 supply pin of the bank abstract is listed as one piece for each M5
 strap of its net in the bank (87 pieces a strap). A drop analysis that draws

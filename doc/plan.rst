@@ -186,6 +186,32 @@ sign-off, and release 1.0 then needed a hold repair after routing at the top
 (2,394 buffers in run 13), because its top registers came 45 ps after the
 banks' response registers at FF.
 
+Release 1.2 gives the scan links a margin of their own. Scan links took
+4,829 of the bank's 5,487 hold buffers and 6,199 of the top's 7,917 in run 19.
+A scan input holds for about -3 ps at FF, so a link within one clock leaf has
+about 13 ps of hold, and nearly every link fell under the common 20 ps margin.
+The chains are therefore stitched again by clock leaf after the tree (see
+Test), and each group's margin comes from how far extraction moved hold below
+the repair stage's estimate in run 19, over the endpoints estimated within 10
+to 15 ps of the margin:
+
+=====  ===================  =========  ==================  ===========
+Level  Group                Endpoints  Worst drop (ps)     Margin (ps)
+=====  ===================  =========  ==================  ===========
+bank   scan links           4,386      6.0                 8
+bank   functional paths     564        7.5                 20
+bank   register-file pins   30         1.0                 20
+top    scan links           6,310      10.3                12
+top    functional paths     1,489      12.7                20
+=====  ===================  =========  ==================  ===========
+
+The scan margin is the worst drop rounded up, with about 2 ps kept. The
+functional paths keep 20 ps. Each hold repair first runs with the scan
+inputs' checks disabled, at the functional margin, and then with them, at the
+scan margin, so a scan link never gets the functional margin. After routing
+the top's hold stage repairs a functional endpoint under 15 ps and a scan link
+under 5 ps, on extracted wires.
+
 Each bank link has registers at both ends. The bank registers every input at
 its pin and drives every output from a register, and the top's link registers
 and response buffers stand beside the bank's pin edge. Hold on the 656
@@ -218,6 +244,16 @@ repair before routing put no buffer on a link. The same check covers
 functional and shift paths, because the flow mode leaves ``scan_en`` free. Its
 buffers go to the top's scan inputs (6,106 endpoints under the margin) and the
 port inputs (1,215).
+
+Release 1.2 sets the lead again after the bank's tree is final, from flat
+timing at FF, where both limits bind. With a lead of 40.5 ps at FF (17.8 ps at
+SS, run 22e) the earliest bank input came 25.6 ps before the bank's mean
+clock, and the top's own timing kept 37.8 ps of hold on the paths from the
+banks. Moving the top's registers x ps later at FF gives -25.6 + x >= -25 and
+37.8 - x >= 20, so the lead at FF lies between about 23 and 40 ps. The target
+at SS is 12 ps, one buffer step below, which reached 8.3 ps at SS and 32.3 ps
+at FF (run 24): the earliest bank input is then 15.0 ps early, and the longest
+request share into any bank, banks 6 and 7 included, is 135.8 of its 500 ps.
 
 The hold stage after routing stays for whatever the repair before routing
 leaves. It repairs against the extracted parasitics only if an endpoint has
@@ -267,18 +303,44 @@ own, so the SRAMs and their registers share their arrival.
 The trunk is built by script: a buffer on the spine between the clock pins of
 each row of banks, forks for the south and north pairs of rows, a buffer at
 their middle and a root beside the port, on M6 and M7 at double spacing. The
-register tree is built on the port net, with the trunk's root as one of its
-sinks. The clock stage then brings the top's registers to the lead over the
-banks that the timing section derives, with buffers beside the root: ahead of
-the register tree where the top's registers are early, ahead of the trunk
-where they are late. The insertion delay is measured flat at SS, on late
+register tree is built with the trunk's root taken off the port net, through
+the clock gates of the port, response and link registers, so that the gated
+branches are balanced with the rest, and the trunk's root is then hung on the
+port net beside the tree's root. The clock stage then brings the top's
+registers to the lead over the banks that the timing section derives, with
+buffers beside the root: ahead of the register tree where the top's registers
+are early, ahead of the trunk where they are late. Last, it brings the port
+and output registers to the flat mean arrival (see below) with a buffer ahead
+of their loads on each of their leaves, one round at a time.
+
+Until release 1.1 the trunk's root was a sink of the register tree, which then
+delayed every register to match the banks' latency behind it. With the gated
+branches balanced as well, that tree put the top's registers 44 ps after the
+banks, and delaying the trunk to restore the lead took the banks' mean register
+arrival to 556 ps at SS (run 22a). Built alone, the tree has 7 levels and the
+banks' mean register arrival stays near 370 ps. The insertion delay is measured flat at SS, on late
 arrivals without the on-chip variation derate, for each edge from that edge's
 own time, and the later edge counts. In run 19 the falling edge is the later
 one, at 454.4 ps.
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``amu_clock_gate``) gate the wide
-enabled registers of each bank. Every gate's enable includes reset, so gated
-registers are reset too, and its test enable is ``scan_en``.
+enabled registers of each bank, each register file's read and write clocks,
+and at the top each port buffer's head and tail, each response buffer entry
+and each bank's link registers. Every gate of registers that have a reset has
+reset in its enable, so they are reset too. The response buffer entries have
+no reset, and their gates open only for a write, as their enable did before.
+The port buffers' gates take registered state only (a free entry, a grant),
+never a port input. Every gate's test enable is ``scan_en``.
+
+The ingress tiles balance their clock to the flat mean arrival, the mean clock
+arrival over every register of both levels, which is the arrival that flat
+timing counts the port budgets from. The banks hold about 85% of the
+registers, so the flat mean lies close to the banks' mean. The clock stage
+estimates it from the banks' and the top's means weighted by their register
+counts, and brings the port and output registers to it. The top's own
+sign-off counts from the mean over the top's registers alone, which leads
+the flat mean by about the lead over the banks. The integration notes give
+the three arrivals of the release.
 
 Reset
 -----
@@ -405,8 +467,14 @@ registers keep their module's name in the flat netlist, and a region keeps
 every other cell out, so the selects and enables of each group gather round
 it. The port registers have no region: their pins hold them at the south end,
 and a region for them (run 14) drew 3,670 nets across the first row of banks,
-which global routing could not carry. The crossbars place themselves between
-the port registers and the link regions.
+which global routing could not carry. Release 1.2 tried three inclusive
+regions between banks 0 and 1, which let other cells share the rows (run 22):
+one for the port and output registers over the whole first row overflowed
+global routing by 102,169 tracks, one sized at half density by 13,125, and one
+for the port registers alone by 15,947. Each drew the crossbar's selects into
+the first row, under the wires from the port heads to all eight link regions.
+The crossbars place themselves between the port registers and the link
+regions.
 
 Layers
 ~~~~~~
@@ -423,7 +491,8 @@ allowed orientation and are strapped from the M5 straps that cross them. The
 top adds M7, M8 and M9, joined to the banks' M6 pins through M7, and is fed at
 modelled bump points on M9.
 
-The top draws about 500 mW on 0.121 mm2, almost all of it in the banks. The
+The grid was sized for release 1.1's 500 mW on 0.121 mm2, almost all of it
+in the banks, and release 1.2 draws 175 mW on it. The
 bumps are 16 um pads on a 40 um grid, with the supplies alternating in both
 directions. The compact die holds eight rows of ten bumps, 80 against release
 1.0's 90, so each bump carries about 12% more current. The rows stand 40 um
@@ -437,18 +506,65 @@ and it feeds each of them along the pad's width. The bank's abstract lists each
 M6 supply pin as one piece for each M5 strap of its net, which is where the
 bank's current rises into M6. The drop analysis draws a block's current at the
 middle of each of its supply pin shapes, so whole straps would put each bank's
-85 mA on one line through its centre.
+current (85 mA in release 1.1, 28 mA in release 1.2) on one line through its
+centre.
 
 Static IR drop must stay under 3% of the supply, flat. The drops of the two
 levels add, so the budget is 2.0% at the top and 1.0% in the bank. Each SRAM
 counts as 1.2 mW.
+
+Power on the sign-off workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts the top's own cells and each bank's own figure, and adds 1.2
+mW for each register file to what the file's view gives. Release 1.1 drew
+499.2 mW (run 19), 59.8 mW in each bank. Its breakdown (run record "Release
+1.1 power and cell breakdown") shows where, and the changes of release 1.2
+follow from it:
+
+=====================================  =============  =========================================
+Sink in release 1.1                    Power (mW)     Change
+=====================================  =============  =========================================
+register-file clock pins, each bank    43.5           each port's clock gated by its enable
+register files, fixed 1.2 mW each      10.8           none possible
+bank logic, clock tree and gates       4.3            none: 87% of its registers are gated,
+                                                      and the ALU takes 0.27 mW, too little
+                                                      for operand isolation in its loop
+bank leakage at the power corner       1.2            none: RVT would save under 1 mW a bank
+top registers, all ungated             8.9 of 20.7    port, response and link registers gated
+hold buffers on scan links             bank 4,829,    chains stitched by clock leaf, own
+                                       top 6,199      repair margin (see Timing)
+=====================================  =============  =========================================
+
+The register file's view charges 1.345 pJ at every edge of ``rclk`` and
+``wclk``, enabled or not, which is 4.84 mW a file at 0.9 GHz. In the workload
+a data file reads in 6% and writes in 9% of the cycles, and the lock table
+reads in 48% and writes in 3%, so gating each port's clock by its enable
+leaves about 4.1 mW of the 43.5 mW in each bank (a 39.5 mW saving, eight
+times over). The gates sit beside the clock pins, so each pin still hangs on a
+leaf of the register tree. Note that these figures rest on the register
+file's typical-only view and are estimates.
+
+The top synthesized to 27,256 cells in release 1.1. Gating the 3,240 bits of
+the response buffer entries removes each bit's hold multiplexer and the
+inverter that fed it (about 6,480 cells), and gating the 640 data bits of the
+port buffers' tail entries removes their multiplexers (about 640). The heads
+keep their selects and the link registers had no hold multiplexer, so their
+gates save no cells. With 56 gates and 8 registers added, the expected count
+is about 20,200, and synthesis gives 20,094. The goal is at most 21,000.
 
 Test
 ----
 
 Every flop but the two synchronizer stages is a scan flop. ASAP7 scan flops
 have only QN and no reset, so functional flops use the synchronized reset
-synchronously. Each bank has four chains, stitched by location. At the top,
-chain i runs from ``scan_in[i]`` through the top's own segment and banks 0 to 7
-to ``scan_out[i]``. LVT is the base flavour, SLVT is kept under 35% of cells,
+synchronously. Each bank has four chains. At the top, chain i runs from
+``scan_in[i]`` through the top's own segment and banks 0 to 7 to
+``scan_out[i]``. The chains are first stitched by location after a first
+global placement, and stitched again after the clock tree, leaf by leaf: the
+leaves are taken along a path over the block by the centre of their flops,
+the flops of a leaf follow each other by nearest neighbour, and a chain ends
+only between leaves. A scan link then crosses between clock branches only at
+a leaf boundary (about 250 links in a bank and 160 at the top), and the other
+links have no skew to repair. LVT is the base flavour, SLVT is kept under 35% of cells,
 and RVT can recover leakage.

@@ -301,3 +301,75 @@ sign-off's record check holds later runs within 2% of it.
      - 21,404 and 9 macros; 41,317 and 8 banks
      - 120,913 die (397.0 x 304.6 um)
      - :doc:`compact_top`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
+   * - 20
+     - 4c431d6
+     - amu_bank
+     - register-file clock gates, routed, sign-off's ``power`` and ``slack``
+     - +59.0 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - none
+     - 0
+     - 4,980 hold buffers before routing
+     - 11,137 die
+     - :doc:`power_recovery`
+   * - 21
+     - 171df03
+     - amu_bank
+     - chains stitched again by clock leaf, scan links repaired at 8 ps, routed, sign-off (all but ``mutants`` and ``record``)
+     - +39.4 (sign-off, ``scan_out[3]``)
+     - 0
+     - +10.7 (sign-off)
+     - none
+     - 0 after one reroute of four nets
+     - 690 and 231 hold buffers before and at global route
+     - 11,137 die
+     - :doc:`power_recovery`
+   * - 22a
+     - c67f189 with the flow changes not yet committed: trunk as a sink of the register tree, gated nets listed, port and output region over the first row
+     - amu_top
+     - global route
+     - not read
+     - not read
+     - -215.4 before repair (SS)
+     - 102,169 tracks
+     - not run
+     - 8,611 hold buffers when repair stopped at its cap
+     - 120,913 die
+     - :doc:`power_recovery`
+   * - 22b to 22e
+     - c67f189 with the flow changes not yet committed, each change of the record in turn
+     - amu_top
+     - global route
+     - +22.3 (flow, 22e)
+     - 0
+     - +12.1 (flow)
+     - none without a port region; 13,125 and 15,947 tracks with the sized regions
+     - not run
+     - 6,508 functional hold buffers on placement estimates (22c), 3,460 on global routes (22d)
+     - 120,913 die
+     - :doc:`power_recovery`
+   * - 23
+     - bc53792
+     - amu_top
+     - routed, flat timing, views, sign-off (all but ``levels``, on the bank's mutants, and ``record``)
+     - +55.9 (sign-off), +36.8 (flat)
+     - 0
+     - +10.1 (sign-off), +10.7 (flat)
+     - none after routing
+     - 0
+     - top 175.0 mW
+     - 120,913 die
+     - :doc:`power_recovery`
+   * - 24
+     - 438beb4
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, every check passed but the bank's ``mutants`` and the top's ``levels``, own checks passed
+     - bank +39.4, top +55.9 (sign-off), +36.8 (flat)
+     - 0
+     - bank +10.7, top +10.1 (sign-off), +10.7 (flat)
+     - none
+     - 0
+     - 16,908 and 9 macros; 30,030 and 8 banks; 175.0 mW
+     - 120,913 die (397.0 x 304.6 um)
+     - :doc:`power_recovery`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
