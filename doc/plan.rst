@@ -457,7 +457,7 @@ AHB slave (317)                   the spine's north end, between banks 6 and 7  
 .. image:: images/amu_top_placed.png
    :width: 300
 
-The picture shows the placed spine of run 19 between the bank edges: link
+The picture shows the placed spine of run 24 between the bank edges: link
 registers green, response buffers yellow, port registers light green, output
 registers pink and the AHB slave orange, with the other cells grey.
 
