@@ -62,7 +62,10 @@ bank's report is not a pass, so release 1.2 is not signed off. Both items stand 
 (excerpts in [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt) and
 [runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make release` fails on
 these open items, and `make handoff` on the same build produced every view
-that the [integration notes](doc/integration.rst) list.
+that the [integration notes](doc/integration.rst) list. Its budget table
+holds every flat share within the bank's frozen budgets (the response link at
+471.9 of 800 ps, the earliest request input 15.0 ps before the bank's mean
+clock against 25 ps).
 
 RTL changed from the release 1.1 freeze (commit 504b8d2) only where the
 breakdown asked for it. The bank outline, fixed at RTL freeze from the
