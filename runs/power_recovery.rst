@@ -157,7 +157,17 @@ none (as run 19)                                      none                      
 
 Each region drew the crossbar's selects into the first row, and the wires
 from the port heads to all eight link regions then crossed the first channel
-in the least room. No region is used. The port registers spread over the
+in the least room. The pictures show the placed spine of run 22a (port
+registers light green, output registers pink, link registers green, response
+buffers yellow) and of the region for the port registers alone:
+
+.. image:: images/run22a_placed.png
+   :width: 200
+
+.. image:: images/run22_port_region_placed.png
+   :width: 200
+
+The plan's floorplan section shows run 24's placement, without a region. No region is used. The port registers spread over the
 first two rows as in run 19, and the output registers stand in the second
 row, beside the output arbiters that feed them from the eight response
 buffers.
@@ -219,6 +229,41 @@ static drop, top / bank                1.02% / 0.22%        0.80% / 0.15%
 global route overflow, router DRC      none, 0              none, 0
 SLVT share (own check)                 0.3%                 1.7%
 =====================================  ===================  ===================
+
+Placed cells by kind (``scripts/cell_kinds.py`` on the routed DEFs; the
+synthesized row counts the synthesized cells that placement kept):
+
+==========================  ============  ============  ============  ============
+Kind                        Bank, run 19  Bank, run 24  Top, run 19   Top, run 24
+==========================  ============  ============  ============  ============
+synthesized                 14,002        14,062        26,970        19,869
+clock tree                  344           329           376           465
+hold repair                 5,487         922           7,917         2,685
+setup repair                1,290         1,305         3,373         3,214
+slew, load and long wires   4             13            1,621         2,735
+port buffers                277           277           1,060         1,062
+placed                      21,404        16,908        41,317        30,030
+==========================  ============  ============  ============  ============
+
+The top's synthesis went from 27,256 to 20,094 cells. By cell type:
+
+==============================  ===========  ===========
+Cell type                       Release 1.1  Release 1.2
+==============================  ===========  ===========
+flops                           7,040        7,048
+inverters                       7,514        4,205
+of which straight after a flop  6,787        3,558
+multiplexers, AND-OR, OR-AND    11,469       7,549
+clock gates                     0            56
+other                           1,233        1,236
+==============================  ===========  ===========
+
+The 3,240 gated bits of the response buffer entries each lost a hold
+multiplexer and the inverter that fed it (about 6,480 cells), and the 640 gated
+data bits of the port buffers' tail entries each lost a multiplexer (about 640);
+56 gates and 8 registers came in. That predicts about 20,200 cells, and
+synthesis gave 20,094. The heads keep their selects and the link registers had
+no hold multiplexer, so their gates save power but no cells.
 
 Hold buffers by group (``scripts/hold_groups.py`` on the routed netlists; the
 top's count includes its 1,324 port delay cells):
