@@ -60,8 +60,9 @@ every own check passed. Sign-off passed every check of `amu_bank` but
 bank's report is not a pass, so release 1.2 is not signed off. Both items stand in
 `signoff/pending`, where sign-off then gives SIGNOFF OPEN for both levels
 (excerpts in [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt) and
-[runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make release` fails on
-these open items, and `make handoff` on the same build produced every view
+[runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make release` stopped
+at the bank, whose release bars allow nothing open and fail on its mutants,
+and `make handoff` on the same build produced every view
 that the [integration notes](doc/integration.rst) list. Its budget table
 holds every flat share within the bank's frozen budgets (the response link at
 471.9 of 800 ps, the earliest request input 15.0 ps before the bank's mean
