@@ -372,4 +372,4 @@ sign-off's record check holds later runs within 2% of it.
      - 0
      - 16,908 and 9 macros; 30,030 and 8 banks; 175.0 mW
      - 120,913 die (397.0 x 304.6 um)
-     - :doc:`power_recovery`, ``signoff_amu_bank.txt``, ``signoff_amu_top.txt``
+     - :doc:`power_recovery`, ``signoff_run24_amu_bank.txt``, ``signoff_run24_amu_top.txt``

@@ -193,6 +193,9 @@ the banks.
 Release 1.2 (run 24)
 --------------------
 
+.. image:: images/run24_top_routed.png
+   :width: 400
+
 Run 24 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
 commit 438beb4 into an empty build folder. Both levels were built from the
 sources to GDS, every own check passed, and sign-off passed every check but

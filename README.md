@@ -10,15 +10,17 @@ and runs on one clock, `fab_clk`, at 0.9 GHz.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
-The picture shows the routed top of release 1.2, the eight banks in two
+The picture shows the routed top of release 1.1, the eight banks in two
 columns around the spine, from the layout that `make signoff` built from
-commit 438beb4 (run 24).
+commit 62f0165. Release 1.1 is the release that is signed off, and the
+figures of the targets table below are its own. Release 1.2 is built and
+recorded but not signed off (see below).
 
 ## Releases
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
-| 1.2 | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
+| 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
 | 1.0 | 109f7ed, released at 2d01150 | 13 | 397.0 x 375.8 um, 149,211 um2 | top setup +36.6 ps, hold +18.3 ps; flat setup +53.6 ps, hold +17.5 ps; insertion 472.9 ps; static drop 0.65% top, 0.22% bank; 215,729 cells placed |
 
@@ -26,7 +28,113 @@ Each release is built from its own commit. On later commits `TOP_OUTLINE=wide`
 still builds release 1.0's outline, but the top's sign-off configuration holds
 the compact die's supply feed points and die-area goal.
 
-## Release 1.2
+## Release 1.1
+
+Release 1.1 recovers the top's area with a compact outline. The RTL, the bank,
+the constraints, the testbench and every target of the specification are
+those of release 1.0. The port pins stand within the spine on the south edge,
+the AHB slave sits at the spine's north end, and the strips across the die
+above and below the banks are gone, so the die shrinks from 149,211 to 120,913
+um2. The top's registers now lead the banks' by a skew derived from the hold
+into the top and the bank's earliest-input budget, so no bank link needs a
+hold buffer and the repair after routing adds none (2,394 in release 1.0).
+
+Its figures come from `make signoff SIGNOFF_ARGS=--record` run from a clean
+checkout of commit 62f0165 into an empty build folder (run 19 in
+[runs/](runs/README.rst)). Commit 69ecd68 made the compact outline the
+default, and 62f0165 set the lead of the top's registers over the banks. It
+built both levels from the sources to GDS and gave `SIGNOFF PASS` for
+`amu_bank` (27 checks) and for `amu_top` (28 checks), and every own check
+passed. `signoff run --release` then passed on both levels on that build,
+run from commit db983a7 with its recorded figures, and nothing was open (28
+and 29 checks; excerpts in [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt)
+and [runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make handoff` on
+the same build produced every view that the [integration notes](doc/integration.rst)
+list, and its budget table holds every flat share within the bank's frozen
+budgets (the response link at 688.6 of 800 ps, the earliest request input
+18.1 ps before the bank's mean clock against 25 ps). `signoff/pending` was
+empty for release 1.1.
+
+RTL is frozen at commit 504b8d2. The bank outline, fixed at RTL freeze from
+the synthesized area at 53% utilization, is a die of 166.320 x 66.960 um
+(11,137 um2), and the top's die is held under 127,000 um2. The specification's
+limits and the project's sign-off configuration hold both as goals.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock, bank | 0.9 GHz at SS, hold at SS and FF | setup +55.4 ps, hold +16.7 ps (sign-off, extracted) |
+| Clock, top | 0.9 GHz at SS, hold at SS and FF | setup +12.5 ps, hold +18.2 ps (sign-off, banks by their views) |
+| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | setup +4.6 ps, hold +17.5 ps (own flat timing, extracted) |
+| Throughput | 4 atomics per cycle (3.6 G/s) | 4.000 per cycle (bench `test=workload`) |
+| Latency, every bank | at most 12 cycles, equal | 9 cycles for all eight banks (bench `test=latency`) |
+| Uniform random throughput | reported | 3.28 per cycle (bench `test=random`) |
+| Clock insertion, flat | 590 ps max | 454.4 ps on the falling edge (417.6 to 454.4 ps, skew 36.7 ps); rising edge 393.0 to 428.2 ps (own check, SS, late arrivals, no derate) |
+| Partition utilization | 53% at RTL freeze | outline at 53% of the synthesized area; 59.3% routed |
+| Channel width | 12 um max | 10.8 um (own check) |
+| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%; own check) |
+| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | top 1.02%, bank 0.22%, 1.24% flat |
+| Cells | about 170,000 placed; the plan's corrected count is 140,184 synthesized | bank 14,116 synthesized, 21,404 placed; top 27,256 synthesized, 41,317 placed; 212,549 (8 banks and the top) placed in all |
+| Setup / hold uncertainty | 35 ps / 10 ps | in every constraint file |
+
+Timing through the register files, the bank's power and so the IR drop rest
+on the register file's typical-only view, so those figures are estimates. Each
+register file is counted as 1.2 mW for IR. The placed counts include clock and
+repair buffers but not taps or fill. Scan, the clock trees, port buffers and
+hold repair add the cells between the synthesized and the placed counts;
+[runs/compact_top.rst](runs/compact_top.rst) counts them by kind.
+
+### Open items
+
+Nothing is open against the sign-off or the specification's limits. These
+weaknesses are known and stay open:
+
+- The register file (`fakeregfile_128x64`) has a typical timing view only. It
+  is derated by 10% at every corner, and every figure through it is an
+  estimate.
+- The Murphi models leave out releases by FetchAdd in the pipeline model
+  (the lock rules model checks them), and liveness was not checked: both
+  models check deadlock only. [doc/models.rst](doc/models.rst) lists the rest
+  of their scope.
+- Mutants that survive the testbench, each judged by reading the RTL:
+  - bank, a bit of a data macro's write mask forced on: every write that
+    leaves a half unchanged writes that half's old value, so no output differs
+    (equivalent);
+  - bank, the same for the low-half write enable of a high-half 32-bit write
+    (equivalent);
+  - bank, a bit of the waiter mask forced on: the mask is written to the lock
+    table and no decision reads it (unobservable at the ports);
+  - bank, the reset value of a response-queue entry, and top, a
+    response-queue entry's clock gate left shut in reset, so that the entry
+    keeps its old value: every entry is written before it is read
+    (equivalent);
+  - bank, the reset of the response stage's valid flag: its input is low in
+    reset, so it clears one cycle into the 160-cycle minimum reset
+    (equivalent);
+  - bank, a data macro read whenever the lock macro is read: the read data of
+    an unselected macro is never used (equivalent, power only);
+  - top, the B2 clock gate of a bank enabled every cycle: the B2 registers
+    are read only with their valid flag, which is not behind the gate
+    (equivalent, power only);
+  - top, the reset of a bank's wait-buffer age matrix: a row is cleared when
+    its entry parks, and only rows of parked entries are read (equivalent).
+- The top's slow view asks 5 to 22.3 ps more than flat timing at 82 of its
+  1,056 timed ports (the largest at `req1_header[7]`), and never less. The
+  view is written by the router's timer, which gives multi-input AND-OR gates
+  up to 12.5 ps more delay than the static timer that runs flat timing, on the
+  same netlist, parasitics and slews ([runs/compact_top.rst](runs/compact_top.rst)).
+  The views are left as the router writes them.
+- Flat setup leaves 4.6 ps on request inputs into the port registers. Their
+  input delay counts from the mean clock arrival of the registers that the
+  timing reads, and flat timing includes the banks' registers, which come
+  after the top's. The top's own sign-off reads +12.5 ps.
+- The top's sign-off setup margin fell from 36.6 ps (run 13) to 12.5 ps, on
+  a request input into a port register. Release 1.2 traced it
+  ([runs/power_recovery.rst](runs/power_recovery.rst)).
+- The port registers and the crossbars have no region: a region for the port
+  registers overflowed global routing (run 14), and their pins hold them at
+  the south end.
+
+## Release 1.2, not signed off
 
 Release 1.2 recovers power and cells at both levels without changing the
 function, the bank outline and pins, the compact die and pins, the
@@ -59,8 +167,8 @@ every own check passed. Sign-off passed every check of `amu_bank` but
 `mutants`, and every check of `amu_top` but `levels`, which fails while the
 bank's report is not a pass, so release 1.2 is not signed off. Both items stand in
 `signoff/pending`, where sign-off then gives SIGNOFF OPEN for both levels
-(excerpts in [runs/signoff_amu_bank.txt](runs/signoff_amu_bank.txt) and
-[runs/signoff_amu_top.txt](runs/signoff_amu_top.txt)). `make release` stopped
+(excerpts in [runs/signoff_run24_amu_bank.txt](runs/signoff_run24_amu_bank.txt)
+and [runs/signoff_run24_amu_top.txt](runs/signoff_run24_amu_top.txt)). `make release` stopped
 at the bank, whose release bars allow nothing open and fail on its mutants,
 and `make handoff` on the same build produced every view
 that the [integration notes](doc/integration.rst) list. Its budget table
@@ -105,7 +213,7 @@ register file's typical-only view, so those figures are estimates. Each
 register file is counted as 1.2 mW for power and IR on top of its view. The
 placed counts include clock and repair buffers but not taps or fill.
 
-### Open items
+### Open items of release 1.2
 
 - The bank's mutant score is 83.3% (25 of 30 caught) against sign-off's 85%,
   on the new draw that the release's RTL gives, so the bank's `mutants` check
@@ -136,13 +244,6 @@ placed counts include clock and repair buffers but not taps or fill.
   the south end overflowed global routing (run 22); the port registers spread
   over the first two rows, 30 to 128 um north of their pins, and most output
   registers stand in the second row (median 129 um).
-- The register file (`fakeregfile_128x64`) has a typical timing view only. It
-  is derated by 10% at every corner, and every figure through it is an
-  estimate.
-- The Murphi models leave out releases by FetchAdd in the pipeline model
-  (the lock rules model checks them), and liveness was not checked: both
-  models check deadlock only. [doc/models.rst](doc/models.rst) lists the rest
-  of their scope.
 - The top's slow view asks up to 14.3 ps more than flat timing on request
   inputs (`req1_operand[113]`), because the router's timer gives multi-input
   AND-OR gates more delay than the static timer that runs flat timing. The
