@@ -244,6 +244,11 @@ placed counts include clock and repair buffers but not taps or fill.
   the south end overflowed global routing (run 22); the port registers spread
   over the first two rows, 30 to 128 um north of their pins, and most output
   registers stand in the second row (median 129 um).
+- The port and output registers stand 15.9 ps before the flat mean at SS on
+  average. The clock stage estimates the flat mean on global routes, about 10
+  ps below extraction, and stops within half a buffer step of its estimate.
+- At the lower lead over the banks, 698 hold buffers went onto paths from the
+  banks into the top, which took none in release 1.1.
 - The top's slow view asks up to 14.3 ps more than flat timing on request
   inputs (`req1_operand[113]`), because the router's timer gives multi-input
   AND-OR gates more delay than the static timer that runs flat timing. The
@@ -293,7 +298,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the lock files, runs the testbench, coverage and the mutants through sign-off,
+It takes about 24 minutes, 11 of them in the proofs. It checks the lock
+files, runs the testbench, coverage and the mutants through sign-off,
 synthesizes and places the bank (stopping on an unmatched constraint, an
 unconstrained endpoint, an illegal macro or an open supply), proves the bank
 netlist equal to its RTL, runs sign-off's early checks on both levels, holds
