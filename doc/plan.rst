@@ -3,7 +3,8 @@ Linaria-AMU implementation plan
 
 Linaria-AMU is the atomic completer of a CXL pooled-memory switch. It executes
 PCIe AtomicOps from sixteen hosts on a 64 KB window held in 72 SRAM macros, in
-ASAP7, on one clock at 0.9 GHz. The behaviour at the ports and registers is
+ASAP7, on one clock at 1.0 GHz, a speed grade above the specification's
+0.9 GHz. The behaviour at the ports and registers is
 given in the interface specification. This document is the implementation
 specification: levels, pipeline, memories, timing, clocking, floorplan, power
 and test, with the sizes and margins derived.
@@ -21,7 +22,7 @@ Item                         Name
 Top level                    ``amu_top``
 Bank partition               ``amu_bank``, instances ``u_bank0`` to ``u_bank7``
 Clock                        ``fab_clk`` (port and SDC clock, both levels)
-Modes                        ``func`` (1.111 ns), ``shift`` (10 ns)
+Modes                        ``func`` (1.000 ns), ``shift`` (10 ns)
 Reset                        ``fab_rst_n`` at the top, ``rst_n`` at the bank
 Scan                         ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
 ===========================  ====================================================
@@ -144,14 +145,14 @@ cycles to spare.
 Timing
 ------
 
-The clock period is 1111 ps at SS (0.63 V, 100 C) for setup, and hold is met at
+The clock period is 1000 ps at SS (0.63 V, 100 C) for setup, and hold is met at
 SS and FF. Every path carries 35 ps of setup and 10 ps of hold uncertainty, 5%
 on-chip variation on cells and nets, and 10% on the SRAMs, whose only view is
 typical. Figures that rest on that view are estimates.
 
 The bank's critical loop runs from the B2 and B3 registers through a 3:1
 operand select, the 64-bit adder, the result select and the write data to the
-eight macros. Its estimate is 600 to 830 ps of the 1111 ps. The SRAM's 218 ps
+eight macros. Its estimate was 600 to 830 ps of 1111 ps. The SRAM's 218 ps
 clock-to-output (240 ps derated) ends in the B2 register, so no SRAM read path
 reaches the adder.
 
@@ -266,25 +267,98 @@ response ports and 445 ps for the AHB ports, counted from the mean clock
 arrival at the port registers. The bank's budgets are the project's own. The
 bank registers every input at its pin and drives every output from a
 register, so the first layouts gave every port 600 ps in and out. They were
-then budgeted again once from flat timing of the first routed top (the top's
-longest share of each port group over all eight banks, plus 60 to 80 ps):
+budgeted again from flat timing of the first routed top (release 1.0), and
+once more for the 1.000 ns grade from the trial's flat timing of release 1.2
+(the top's longest share of each port group over all eight banks, plus 80 ps
+for a new top layout):
 
-==================================================  ==========  ===========
-Bank ports                                          Flat (ps)   Budget (ps)
-==================================================  ==========  ===========
-``req_*`` (request link), ``scan_en``, ``scan_in``  429         500
-``rsp_credit``, ``cfg_*``, ``rst_n``                221         300
-``rsp_valid``, ``rsp_payload`` (response link)      737         800
-``scan_out``                                        842         900
-earliest input, before the mean clock (FF)          13          25
-==================================================  ==========  ===========
+==================================================  =========  ========  =========  ========
+Bank ports                                          Flat 1.0   Budget    Flat 1.3   Budget
+                                                    (ps)       1.0 (ps)  trial      1.3 (ps)
+==================================================  =========  ========  =========  ========
+``req_*`` (request link)                            429        500       136        220
+``rsp_credit``, ``cfg_*``, ``rst_n``                221        300       123        200
+``scan_en``, ``scan_in``                            429        500       383        700
+``rsp_valid``, ``rsp_payload`` (response link)      737        800       472        560
+``scan_out``                                        842        900       388        480
+earliest input, before the mean clock (FF)          13         25        15         25
+==================================================  =========  ========  =========  ========
 
-The response link needed more than its first 600 ps in release 1.0, because
-each response ran the length of the spine to its buffer at the south end. The
-bank's output registers leave the bank enough of the cycle for that. Release
-1.1 keeps the bank and its budgets as they are. Every input may
-change 25 ps before the bank's mean clock, so the bank's hold repair covers the
-top's earliest arrivals.
+The scan ports are budgeted with the rest. From release 1.3 each top chain
+runs from its ``scan_in`` pin straight into bank 0, through the eight banks,
+and then through the top's own flops to ``scan_out``, so bank 0's scan input
+has the top's 555 ps port budget and about 65 ps of wire ahead of it, and
+bank 7's scan output feeds a top flop beside it. The share of 770 ps from
+bank 7 to the top's ``scan_out`` in the trial no longer applies. Every input
+may change 25 ps before the bank's mean clock, so the bank's hold repair
+covers the top's earliest arrivals.
+
+Speed grade of 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 runs the same design at 1.000 ns (1.0 GHz, 4.0 G atomics/s). The
+function, every cycle count, the uncertainty, the top's port budgets in time
+(555 and 445 ps), the insertion cap, the drop limits, the SLVT cap, the
+outlines and pins and the layers stay as they are. The specification's longest
+period is 1.111 ns, so the constraints give 1.000 ns and sign-off holds the
+design to it.
+
+Release 1.2's routed databases, timed at 1.000 ns without a rebuild (run
+record "Trial at 1.000 ns"), fail in these classes. Each fix below is the one
+that acts at the cause, with the picoseconds it should give:
+
+======================================  ===========  ================================================  ==============
+Class                                   Trial (ps)   Fix                                               Expected (ps)
+======================================  ===========  ================================================  ==============
+Bank scan ports, functional mode        -67.8        chains end on the flop nearest ``scan_out``;       +400
+                                                     output budget from the flat share
+Bank outputs (response link)            -21.5        response budget from the flat share (560 ps)      +240
+SRAM read to ALU to write data          -29.6        setup repair at 1.000 ns, then SLVT on the        +30 to +90
+                                                     paths still under the margin
+Lock and wait decisions, same-line      -3.6         as above                                          +30
+loop
+Top request ports                       -55.2        hold delay off the registers' D pins, setup       +55 to +110
+(flat -74.2)                                         repair at 1.000 ns, port registers at the flat
+                                                     mean
+Top response ports                      -36.0        setup repair at 1.000 ns, the response buffers'   +40
+(flat -55.0)                                         count and select registers as port registers
+AHB counters                            -7.6         setup repair at 1.000 ns                          +10
+======================================  ===========  ================================================  ==============
+
+Bank. The flop that ends a chain stands beside its ``scan_out`` pin, so the
+path is its clock-to-output and the port buffer, about 60 ps. The bank's
+ports were budgeted again once, before any fix went into the bank, from the
+trial's flat shares plus 80 ps for a new top layout (see the budget table
+above). Setup repair then runs with ``scan_en`` held at 0, as the top's does,
+so that it works on functional paths only. The adder paths had about 80 ps of
+slack at 1.111 ns and were never sized for 1.000 ns; repair at the new period
+is expected to give about 30 ps, and SLVT on the cells of the paths that are
+still under the 10 ps margin about 15% of their cell delay (up to 90 ps on the
+26 cells of the worst path). The swap is made after setup repair and before
+hold repair, because a faster launch takes hold margin, and the cells are
+counted against the 35% cap at each level. On release 1.2's repaired bank at
+1.000 ns the swap took 586 cells (3.1%) and the functional setup TNS from
+-2,490 to -384 ps, the rest on port paths whose budgets then changed.
+
+Top request ports. At 1.000 ns a request has 410 ps from its pin to its
+register, less the setup time. In the trial the worst path spent 111 ps in
+three hold buffers that hold repair had put on the register's D pin at 1.111
+ns, where the path had setup to spare; those delays belong on the request
+bit's own branch behind its port buffer, which the repair already does for
+branches with more than 60 ps of setup. Its register was also clocked 48 ps
+before the mean arrival that the input delay counts from (early derate
+against late). The clock stage brings the port registers to the flat mean,
+which is within the 50 ps port skew that sign-off allows at 1.000 ns, and the
+setup repair at 1.000 ns works on these paths for the first time.
+
+Top response ports. ``rspP_ready`` reaches the count and select registers of
+all eight response buffers through the output arbiter. Those registers
+capture a port, so they are port registers too, and the clock stage treats
+them as it treats the port and output registers.
+
+Flat timing counts the port budgets from the flat mean arrival, 17.4 ps after
+the top's own in the trial, so the top's port classes read about 19 ps worse
+flat. Clocking the port registers at the flat mean takes that difference away.
 
 Clocking
 --------
