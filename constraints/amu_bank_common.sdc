@@ -11,14 +11,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fab_clk]
 
 # Port budgets from flat timing
-# The top's share of each port, measured flat on the first routed top at SS, plus 60 to 80 ps for a new top layout.
-# Measured: request link 429 ps, credit 221, configuration 175, reset 157, scan in 429,
-# response link 737, scan out 842 ps. The earliest input arrives 13 ps before the mean clock at FF.
-set request_budget 500
-set control_budget 300
-set response_budget 800
-set scan_in_budget 500
-set scan_out_budget 900
+# The top's share of each port group, measured flat on release 1.2's routed top at 1.000 ns and SS,
+# plus 80 ps for a new top layout. Measured: request link 136 ps, credit 123, configuration 123,
+# reset 104, response link 472, scan out 388 into the next bank. Bank 0's scan input now comes
+# straight from the top's scan_in pins, so it takes their 555 ps budget and about 65 ps of wire.
+# The earliest input arrives 15 ps before the mean clock at FF.
+set request_budget 220
+set control_budget 200
+set response_budget 560
+set scan_in_budget 700
+set scan_out_budget 480
 set early_input -25
 
 # Request link

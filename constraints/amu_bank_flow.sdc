@@ -1,6 +1,6 @@
 # Bank, layout
 
 # Leave scan_en free, so that placement and repair see the functional and the shift paths at the functional period.
-create_clock -name fab_clk -period 1111 [get_ports fab_clk]
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
 
 source [file join [file dirname [info script]] amu_bank_common.sdc]

@@ -1,6 +1,6 @@
 # Bank, functional mode
 
-create_clock -name fab_clk -period 1111 [get_ports fab_clk]
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
 
 # Scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

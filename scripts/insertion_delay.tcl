@@ -99,7 +99,7 @@ proc measure {} {
   if {[llength $port] != 1} {
     error "no port fab_clk"
   }
-  set period 1111
+  set period 1000
   create_clock -name fab_clk -period $period $port
   if {$driver ne "none"} {
     set_driving_cell -lib_cell $driver -pin Y $port

@@ -24,23 +24,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
-# Port budgets of the bank, the project's own: every port faces top registers
-# at the south end of the spine, and 600 ps of the cycle is given to that wire.
-# Port budgets, set again once from flat timing (see the constraints)
+# Port budgets of the bank, the project's own, set again once from flat timing at 1.000 ns
+# (see the constraints)
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [-0.025, 0.3]
-output_ns = [0.0, 0.8]
+input_ns = [-0.025, 0.2]
+output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = ["req_*", "scan_en", "scan_in*"]
+name = ["req_*"]
 modes = ["func", "shift"]
-input_ns = [-0.025, 0.5]
+input_ns = [-0.025, 0.22]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func", "shift"]
+input_ns = [-0.025, 0.7]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.48]

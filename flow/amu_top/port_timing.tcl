@@ -4,7 +4,7 @@ set side $::env(PORT_SIDE)
 set platform $::env(PLATFORM_DIR)
 set top_final $::env(FINAL_DIR)
 set output_file $::env(PORT_TIMING)
-set period 1111.0
+set period 1000.0
 
 # Read the slow corner, with both levels flat or with the top's view in a wrapper
 if {$side eq "flat"} {
