@@ -16,7 +16,11 @@ report_corners routed
 # Repair what the routes changed, then route the touched nets again
 global_route -start_incremental
 repair_design
+functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
+swap_failing_to_slvt $setup_margin
+report_flavours slvt
 unset_dont_use $hold_cells
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -12,9 +12,18 @@ report_corners tree
 # Repair slew and load of the new nets
 repair_design
 
-# Repair setup, then hold at both corners
+# Repair setup in the functional mode, then swap what still fails to SLVT, then hold at both corners
+functional_mode 1
 repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
 report_corners setup
+if {[swap_failing_to_slvt $setup_margin] > 0} {
+  functional_mode 1
+  repair_timing -setup -setup_margin $setup_margin
+  functional_mode 0
+}
+report_corners slvt
+report_flavours slvt
 # Repair hold of the functional paths, with the scan inputs' checks off, then of the scan links.
 # Each group has its own margin, from how far extraction moved its hold below this stage's estimate.
 # The delay cells are freed for this step alone, since one of them stands for two or three buffers.

@@ -49,50 +49,6 @@ if {[llength $bands] != $scan_chains} {
   error "scan tree stitch: [llength $bands] bands for $scan_chains chains"
 }
 
-# Order the flops of each chain: leaves along the band, flops of a leaf by nearest neighbour
-set chains {}
-foreach band $bands {
-  set half [expr {[llength $band] / 2}]
-  set outward [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set inward [lsort -real -decreasing -index 1 [lrange $band $half end]]
-  set order {}
-  set last_x 0.0
-  set last_y [lindex $band 0 2]
-  foreach centre [concat $outward $inward] {
-    set rest [dict get $leaves [lindex $centre 0]]
-    while {[llength $rest] > 0} {
-      set best 0
-      set best_distance -1
-      set index 0
-      foreach inst $rest {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      set inst [lindex $rest $best]
-      set rest [lreplace $rest $best $best]
-      lappend order $inst
-      lassign [$inst getLocation] last_x last_y
-    }
-  }
-  lappend chains $order
-}
-
-proc scan_output_net {inst} {
-  global block
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_[$inst getName]_QN"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Find the net that feeds a chain, past the port buffer if there is one
 proc chain_head {index} {
   global block
@@ -121,13 +77,151 @@ proc chain_tail {index} {
   return $bterm
 }
 
-# Take every flop off its old chain
+# Locate a chain's ends: the port buffer that drives its head net, and its tail pin
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc head_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [box_centre [[$iterm getInst] getBBox]]
+    }
+  }
+  return [box_centre [[lindex [$net getBTerms] 0] getBBox]]
+}
+
+proc tail_point {terminal} {
+  return [box_centre [$terminal getBBox]]
+}
+
 set heads {}
 set tails {}
+set head_points {}
+set tail_points {}
+
+# Find where each chain enters and leaves the bank
 for {set index 0} {$index < $scan_chains} {incr index} {
   lappend heads [chain_head $index]
   lappend tails [chain_tail $index]
+  lappend head_points [head_point [lindex $heads end]]
+  lappend tail_points [tail_point [lindex $tails end]]
 }
+
+# Order the flops of each chain: leaves along the band, flops of a leaf by nearest neighbour.
+# The chain starts in the leaf nearest its scan_in pin and ends in the leaf nearest its scan_out pin,
+# and the last leaf is ordered back from the pin, so that the last flop stands beside scan_out.
+# In the functional mode the path from that flop to scan_out keeps only what its output budget leaves.
+proc nearest_order {members x y} {
+  set rest $members
+  set order {}
+  while {[llength $rest] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach inst $rest {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $rest $best]
+    set rest [lreplace $rest $best $best]
+    lappend order $inst
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+proc nearest_leaf {band point} {
+  lassign $point x y
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach centre $band {
+    set distance [expr {abs([lindex $centre 1] - $x) + abs([lindex $centre 2] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+set chains {}
+set index 0
+foreach band $bands {
+  set half [expr {[llength $band] / 2}]
+  set outward [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
+  set inward [lsort -real -decreasing -index 1 [lrange $band $half end]]
+  set route [concat $outward $inward]
+  set first [nearest_leaf $route [lindex $head_points $index]]
+  set route [concat [lrange $route $first $first] [lreplace $route $first $first]]
+  if {[llength $route] > 1} {
+    set last [nearest_leaf [lrange $route 1 end] [lindex $tail_points $index]]
+    incr last
+    set route [concat [lreplace $route $last $last] [lrange $route $last $last]]
+  }
+  lassign [lindex $head_points $index] last_x last_y
+  set order {}
+  set position 0
+  foreach centre $route {
+    set members [dict get $leaves [lindex $centre 0]]
+    if {$position == [llength $route] - 1 && [llength $route] > 1} {
+      lassign [lindex $tail_points $index] tail_x tail_y
+      set leaf_order [lreverse [nearest_order $members $tail_x $tail_y]]
+    } else {
+      set leaf_order [nearest_order $members $last_x $last_y]
+    }
+    lappend order {*}$leaf_order
+    lassign [[lindex $leaf_order end] getLocation] last_x last_y
+    incr position
+  }
+  lappend chains $order
+  incr index
+}
+
+# End each chain on the flop nearest its scan_out pin, from whichever band it stands in
+set tail_flops {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  lassign [lindex $tail_points $index] tail_x tail_y
+  set best ""
+  set best_distance -1
+  foreach order $chains {
+    foreach inst $order {
+      if {$inst in $tail_flops} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  lappend tail_flops $best
+  set chains [lmap order $chains {lsearch -all -inline -not -exact $order $best}]
+  lset chains $index [concat [lindex $chains $index] [list $best]]
+  puts [format "scan tree stitch: chain %d ends %.1f um from scan_out" $index [expr {$best_distance / double($dbu)}]]
+}
+
+proc scan_output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_QN"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Take every flop off its old chain
 set freed {}
 dict for {leaf members} $leaves {
   foreach inst $members {

@@ -16,7 +16,8 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
-set vt_flavors {L}
+# LVT is the base flavour. SLVT is loaded only for the swap on failing paths after setup repair.
+set vt_flavors {L SL}
 set corner SS
 
 # Floorplan
@@ -46,7 +47,7 @@ set tap_distance 25
 
 # Placement
 set place_density 0.62
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set scan_chains 4
 
 # Clock tree
@@ -130,11 +131,74 @@ proc load_corners {name {tree_built 1}} {
   source $platform_dir/setRC.tcl
 }
 
+# Hold scan_en low, so that setup repair sees only the functional mode.
+# Hold repair sees both modes, since shift runs on the same edges.
+set functional 0
+proc functional_mode {on} {
+  if {$on && !$::functional} {
+    set_case_analysis 0 [get_ports scan_en]
+  } elseif {!$on && $::functional} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ::functional $on
+}
+
+# Swap the cells of every functional path under the margin at SS from LVT to SLVT.
+# Only cells on failing paths change flavour, ahead of hold repair, since a faster launch takes hold margin.
+proc swap_failing_to_slvt {margin} {
+  functional_mode 1
+  set swapped 0
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -quiet -of_objects $pin]
+      if {![llength $inst]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master]} {
+        continue
+      }
+      set faster [string range $master 0 end-1]SL
+      if {![llength [get_lib_cells -quiet */$faster]]} {
+        continue
+      }
+      replace_cell $inst $faster
+      incr swapped
+    }
+  }
+  functional_mode 0
+  puts "slvt swap: [llength $paths] endpoints under $margin ps, $swapped cells swapped"
+  return $swapped
+}
+
+# Count the cells of each flavour
+proc report_flavours {label} {
+  set counts [dict create L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  puts [format "%s: %d cells, SLVT %d (%.1f%%)" $label $total [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
 # Print setup and hold at both corners
+# Setup is read in the functional mode, hold with scan_en free.
 proc report_corners {label} {
   foreach corner {slow fast} {
-    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    functional_mode 1
+    set setup [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
+    functional_mode 0
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner {*}$setup \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
 }
