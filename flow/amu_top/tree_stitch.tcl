@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order the leaves along a serpentine path over the spine, by the centre of their flops
+# Find each leaf's centre
 set centres {}
 set total 0
 dict for {leaf members} $leaves {
@@ -23,30 +23,33 @@ dict for {leaf members} $leaves {
     set x [expr {$x + $inst_x / double([llength $members])}]
     set y [expr {$y + $inst_y / double([llength $members])}]
   }
-  set bin [expr {int([ord::dbu_to_microns [expr {round($y)}]] / $bin_height)}]
-  set key [expr {$bin % 2 == 0 ? $x : -$x}]
-  lappend centres [list $leaf $bin $key [llength $members]]
+  lappend centres [list $leaf $x $y [llength $members]]
   incr total [llength $members]
 }
-set centres [lsort -integer -index 1 [lsort -real -index 2 $centres]]
 puts "tree stitch: $total scan flops on [dict size $leaves] clock leaves"
 
-# Cut the path into chains of about equal length, only between leaves.
-# Within a leaf the flops follow each other by nearest neighbour.
-set chains {}
-set order {}
-set stitched 0
-set last_x 0
-set last_y 0
-foreach centre $centres {
-  set rest [dict get $leaves [lindex $centre 0]]
+# Locate where each chain leaves bank 7 and where it leaves the top
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set bank_points {}
+set tail_points {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend bank_points [box_centre [[[$block findInst u_bank7] findITerm "scan_out\[$index\]"] getBBox]]
+  lappend tail_points [box_centre [[$block findBTerm "scan_out\[$index\]"] getBBox]]
+}
+
+# Order the flops of a leaf by nearest neighbour from a point
+proc nearest_order {members x y} {
+  set rest $members
+  set order {}
   while {[llength $rest] > 0} {
     set best 0
     set best_distance -1
     set index 0
     foreach inst $rest {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -56,17 +59,74 @@ foreach centre $centres {
     set inst [lindex $rest $best]
     set rest [lreplace $rest $best $best]
     lappend order $inst
-    incr stitched
-    lassign [$inst getLocation] last_x last_y
+    lassign [$inst getLocation] x y
   }
-  if {[llength $chains] < $chain_count - 1 && $stitched >= ([llength $chains] + 1) * $total / $chain_count} {
-    lappend chains $order
-    set order {}
+  return $order
+}
+
+# Split the leaves into one column of about equal flop count for each chain, west to east.
+# The top's segment follows bank 7, so each chain runs from bank 7's pin at the north down its
+# column, in bands that alternate direction, and ends on the flop nearest its scan_out pin at the
+# south edge. In the functional mode that flop's path to the pin has the port's output budget.
+set columns {}
+set column {}
+set count 0
+foreach centre [lsort -real -index 1 $centres] {
+  lappend column $centre
+  incr count [lindex $centre 3]
+  if {[llength $columns] < $chain_count - 1 && $count >= ([llength $columns] + 1) * $total / $chain_count} {
+    lappend columns $column
+    set column {}
   }
 }
-lappend chains $order
-if {[llength $chains] != $chain_count} {
-  error "tree stitch: [llength $chains] chains for $chain_count"
+lappend columns $column
+if {[llength $columns] != $chain_count} {
+  error "tree stitch: [llength $columns] columns for $chain_count chains"
+}
+set chains {}
+set index 0
+foreach column $columns {
+  set keyed {}
+  foreach centre $column {
+    set band [expr {int([ord::dbu_to_microns [expr {round([lindex $centre 2])}]] / $bin_height)}]
+    set key [expr {$band % 2 == 0 ? [lindex $centre 1] : -[lindex $centre 1]}]
+    lappend keyed [list $centre $band $key]
+  }
+  set keyed [lsort -integer -decreasing -index 1 [lsort -real -index 2 $keyed]]
+  lassign [lindex $bank_points $index] last_x last_y
+  set order {}
+  foreach item $keyed {
+    set leaf_order [nearest_order [dict get $leaves [lindex $item 0 0]] $last_x $last_y]
+    lappend order {*}$leaf_order
+    lassign [[lindex $leaf_order end] getLocation] last_x last_y
+  }
+  lappend chains $order
+  incr index
+}
+
+# End each chain on the flop nearest its scan_out pin
+set tail_flops {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [lindex $tail_points $index] tail_x tail_y
+  set best ""
+  set best_distance -1
+  foreach order $chains {
+    foreach inst $order {
+      if {$inst in $tail_flops} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  lappend tail_flops $best
+  set chains [lmap order $chains {lsearch -all -inline -not -exact $order $best}]
+  lset chains $index [concat [lindex $chains $index] [list $best]]
+  puts [format "tree stitch: chain %d ends %.1f um from scan_out" $index [ord::dbu_to_microns [expr {round($best_distance)}]]]
 }
 
 proc scan_output_net {inst} {
@@ -91,14 +151,28 @@ proc chain_head {index} {
   return $net
 }
 
-# Take every top flop and bank 0's scan inputs off the old chains
+# Find the input of the port buffer that drives a chain's scan_out pin
+proc chain_tail {index} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst findITerm A]
+    }
+  }
+  error "tree stitch: scan_out\[$index\] has no port buffer"
+}
+
+# Take every top flop, bank 0's scan inputs and the scan_out buffers off the old chains
 set banks {}
 for {set index 0} {$index < 8} {incr index} {
   lappend banks [$block findInst u_bank$index]
 }
 set heads {}
+set tails {}
 for {set index 0} {$index < $chain_count} {incr index} {
   lappend heads [chain_head $index]
+  lappend tails [chain_tail $index]
 }
 set freed {}
 dict for {leaf members} $leaves {
@@ -112,21 +186,31 @@ dict for {leaf members} $leaves {
   }
 }
 for {set index 0} {$index < $chain_count} {incr index} {
-  set iterm [[lindex $banks 0] findITerm "scan_in\[$index\]"]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    $iterm disconnect
-    lappend freed $net
+  foreach iterm [list [[lindex $banks 0] findITerm "scan_in\[$index\]"] [lindex $tails $index]] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      lappend freed $net
+    }
   }
 }
 
-# Wire each chain through the top's flops into bank 0, and record the whole chain
+# Wire each chain from its scan_in pin into bank 0, out of bank 7 through the top's flops to its
+# scan_out buffer, and record the whole chain
 set order_file [open $::env(RESULTS_DIR)/scan_chains_tree.txt w]
 set crossings 0
 for {set index 0} {$index < $chain_count} {incr index} {
-  set net [lindex $heads $index]
   puts $order_file "chain $index"
   puts $order_file "  scan_in\[$index\]"
+  [[lindex $banks 0] findITerm "scan_in\[$index\]"] connect [lindex $heads $index]
+  foreach bank $banks {
+    puts $order_file "  [$bank getName]"
+  }
+  set net [[[lindex $banks 7] findITerm "scan_out\[$index\]"] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "u_bank7_scan_out_$index"]
+    [[lindex $banks 7] findITerm "scan_out\[$index\]"] connect $net
+  }
   set previous_leaf ""
   foreach inst [lindex $chains $index] {
     [$inst findITerm SI] connect $net
@@ -138,12 +222,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous_leaf $leaf
     puts $order_file "  [string map {\\ {}} [$inst getName]]"
   }
-  [[lindex $banks 0] findITerm "scan_in\[$index\]"] connect $net
-  foreach bank $banks {
-    puts $order_file "  [$bank getName]"
-  }
+  [lindex $tails $index] connect $net
   puts $order_file "  scan_out\[$index\]"
-  puts "tree stitch: chain $index has [llength [lindex $chains $index]] top flops and [llength $banks] bank segments"
+  puts "tree stitch: chain $index has [llength $banks] bank segments and [llength [lindex $chains $index]] top flops"
 }
 close $order_file
 puts "tree stitch: $crossings links cross between leaves"
