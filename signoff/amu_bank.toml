@@ -30,7 +30,7 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 name = ["*"]
 modes = ["func", "shift"]
 input_ns = [-0.025, 0.2]
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -45,6 +45,6 @@ modes = ["func", "shift"]
 input_ns = [-0.025, 0.7]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["rsp_valid", "rsp_payload*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.56]
