@@ -37,6 +37,7 @@ help:
 	@echo "make check-top-pins   the top's pins against the spine, their layers and pitches"
 	@echo "make model            Murphi models (outside CI)"
 	@echo "make check-targets    targets that sign-off does not measure"
+	@echo "make check-flat-timing flat setup and hold across both levels"
 	@echo "make scan-shift-bank  scan shift through every bank chain (also scan-shift-top)"
 	@echo "make reset-xcheck     four-state reset simulation"
 	@echo "make insertion-delay  flat clock insertion delay against the cap"
@@ -76,7 +77,7 @@ FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=bu
 
 own-checks:
 	@failed=""; \
-	for target in scan-shift-bank scan-shift-top reset-xcheck check-targets insertion-delay; do \
+	for target in scan-shift-bank scan-shift-top reset-xcheck check-targets check-flat-timing insertion-delay; do \
 	    echo "own-checks: $$target"; \
 	    $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || failed="$$failed $$target"; \
 	done; \

@@ -162,7 +162,9 @@ def check_slvt(bank, top):
     slvt = BANKS * bank_counts.get("SL", 0) + top_counts.get("SL", 0)
     total = BANKS * bank_total + top_total
     share = slvt / total
-    return share <= SLVT_LIMIT, (f"{100 * share:.1f}% of {total} cells (limit {100 * SLVT_LIMIT:.0f}%); "
+    # The cap holds at each level and over the whole die
+    shares = [share, bank_counts.get("SL", 0) / bank_total, top_counts.get("SL", 0) / top_total]
+    return max(shares) <= SLVT_LIMIT, (f"{100 * share:.1f}% of {total} cells (limit {100 * SLVT_LIMIT:.0f}% each); "
                                  f"bank {100 * bank_counts.get('SL', 0) / bank_total:.1f}% of {bank_total}, "
                                  f"top {100 * top_counts.get('SL', 0) / top_total:.1f}% of {top_total}")
 

@@ -26,7 +26,7 @@ INSERTION_ENV = env INSERTION_BANK_NETLIST=$(INSERTION_BANK_NETLIST) INSERTION_B
   INSERTION_TOP_NETLIST=$(INSERTION_TOP_NETLIST) INSERTION_TOP_SPEF=$(INSERTION_TOP_SPEF)
 TIMING_RUN = $(TIMING_TOOL) -no_init -no_splash -exit scripts/insertion_delay.tcl
 
-.PHONY: scan-shift-bank scan-shift-top reset-xcheck check-targets insertion-delay insertion-delay-bank \
+.PHONY: scan-shift-bank scan-shift-top reset-xcheck check-targets check-flat-timing insertion-delay insertion-delay-bank \
   check-own-faults
 
 scan-shift-bank:
@@ -44,6 +44,9 @@ reset-xcheck:
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF)
+
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py --reports build/amu_top/reports
 
 insertion-delay:
 	$(INSERTION_ENV) INSERTION_LEVEL=top INSERTION_REPORT=$(CHECKS_WORK)/insertion_delay_top.rpt $(TIMING_RUN)
@@ -105,6 +108,9 @@ check-own-faults:
 	$(call expect_failure,check_top_pins,$(PYTHON) scripts/check_top_pins.py $(CASES)/top_pins_one_outside.def \
 	  --bank-lef $(CASES)/amu_bank_outline.lef,\
 	  'south pins in the spine: 5 pins')
+	$(call expect_failure,check_flat_timing,$(PYTHON) scripts/check_flat_timing.py \
+	  --reports $(CASES)/flat_timing_setup_missed,\
+	  'flat setup: WNS -4.2 ps')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank

@@ -710,6 +710,21 @@ def kind_table(rows, kinds, level_total):
     table("Instances by cell kind (mW)", ["Kind", "Cells", "Total", "Share"], lines)
 
 
+def flavour_table(rows, level_total):
+    # Leakage and total by threshold voltage, from the cell name's suffix
+    totals = defaultdict(lambda: [0, 0.0, 0.0])
+    for name, row in rows.items():
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", row[0])
+        flavour = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(1)] if match else "macros and blocks"
+        totals[flavour][0] += 1
+        totals[flavour][1] += row[3]
+        totals[flavour][2] += row[4]
+    lines = [[flavour, totals[flavour][0], milliwatts(totals[flavour][1]), milliwatts(totals[flavour][2]),
+              share(totals[flavour][2], level_total)]
+             for flavour in ["LVT", "RVT", "SLVT", "macros and blocks"] if flavour in totals]
+    table("Instances by threshold voltage (mW)", ["Flavour", "Cells", "Leakage", "Total", "Share"], lines)
+
+
 def gate_tables(level, graph, rows, activity, clock_tree, root):
     # Trace each clock pin back to a gate or the clock port
     flops = [name for name in graph.netlist.instances if graph.is_register(name)]
@@ -885,6 +900,7 @@ def main():
             if abs(expected - report["figures"]["macro_power_mw"]) > 1e-3 * expected:
                 problems.append("the top's macro power is not its banks' power")
         kind_table(rows, kinds, report["figures"]["power_mw"] * 1e-3)
+        flavour_table(rows, report["figures"]["power_mw"] * 1e-3)
         unit_tables(netlist.module, graph, rows, kinds, report, added)
         gate_tables(netlist.module, graph, rows, activity, clock_tree, args.clock)
         sums = macro_table(graph, rows, activity, energy_units)
