@@ -126,6 +126,11 @@ foreach name $trunk_buffers {
 }
 puts "cts: trunk nets [join $trunk_nets {, }]"
 
+# Keep the repairs off the trunk nets
+# Without this, slew repair behind the tree put three buffers (150 ps) on the root's 150 um net at 1.000 ns,
+# after the lead had been set, and the banks came 150 ps after the top's registers (run 25a).
+set_dont_touch [get_nets $trunk_nets]
+
 # Build the register tree with the trunk taken off the port net
 # Left on the port net, the trunk root is a sink that carries the bank's latency, and the tree delays
 # every register to meet it. With the gated branches balanced too, that put the top's registers 44 ps
@@ -251,6 +256,10 @@ check_placement -verbose
 # inputs lose in setup. Each round puts one buffer ahead of the port registers on each of their leaves.
 # A bank has 4,897 flops and 18 register-file clock pins.
 set bank_registers 4915
+# At 1.000 ns the port registers aim 20 ps after the flat mean as global routes estimate it. Extraction
+# put them 14 ps below that estimate (run 25b), so they land near the flat mean, within sign-off's port
+# skew of the top's own mean (50 ps, the top's mean being about 20 ps before the flat mean).
+set port_offset 20.0
 set top_registers [llength [all_registers -clock_pins]]
 proc port_clock_pins {} {
   set leaves [dict create]
@@ -290,7 +299,7 @@ for {set round 0} {$round < 5} {incr round} {
   set port_pins [concat {*}[dict values $leaves]]
   set port_mean [mean_arrival $port_pins]
   puts [format "cts: port registers at %.1f ps, flat mean %.1f ps, %d leaves" $port_mean $flat_mean [dict size $leaves]]
-  if {$port_mean >= $flat_mean - $step / 2} {
+  if {$port_mean >= $flat_mean + $port_offset - $step / 2} {
     break
   }
   set index 0

@@ -39,8 +39,11 @@ proc pin_slack {pin check} {
   return [tcl::mathfunc::min [get_property $pin slack_${check}_rise] [get_property $pin slack_${check}_fall]]
 }
 set port_delays 0
-for {set round 0} {$round < 3} {incr round} {
+# At 1.000 ns, with the port registers after the flat mean, three rounds left 398 bits short, and hold
+# repair then put their delay on the registers' D pins, on the valid bit's paths too (run 25b).
+for {set round 0} {$round < 6} {incr round} {
   set late [dict create]
+  set branches {}
   foreach port [get_ports {req*_valid req*_header* req*_operand*}] {
     set buffers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
     if {[llength $buffers] != 1} {
@@ -48,13 +51,17 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $buffers]]/Y]]
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      functional_mode 1
-      set setup [pin_slack $load max]
-      functional_mode 0
-      set hold [pin_slack $load min]
-      if {$hold < $hold_margin && $setup > 60.0} {
-        dict lappend late [get_full_name $net] $load
-      }
+      lappend branches [list [get_full_name $net] $load]
+    }
+  }
+  # Read setup in the functional mode and hold in the flow mode, each in one pass
+  functional_mode 1
+  set setups [lmap branch $branches {pin_slack [lindex $branch 1] max}]
+  functional_mode 0
+  foreach branch $branches setup $setups {
+    lassign $branch net load
+    if {[pin_slack $load min] < $hold_margin && $setup > 60.0} {
+      dict lappend late $net $load
     }
   }
   if {[dict size $late] == 0} {
