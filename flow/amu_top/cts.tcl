@@ -256,10 +256,11 @@ check_placement -verbose
 # inputs lose in setup. Each round puts one buffer ahead of the port registers on each of their leaves.
 # A bank has 4,897 flops and 18 register-file clock pins.
 set bank_registers 4915
-# At 1.000 ns the port registers aim 20 ps after the flat mean as global routes estimate it. Extraction
-# put them 14 ps below that estimate (run 25b), so they land near the flat mean, within sign-off's port
+# At 1.000 ns the port registers aim 25 ps after the flat mean as global routes estimate it, so that a
+# second buffer is added where the first leaves them under 15 ps after it. Extraction put them 14 ps
+# below the estimate (run 25b), so they land about 10 ps after the flat mean, within sign-off's port
 # skew of the top's own mean (50 ps, the top's mean being about 20 ps before the flat mean).
-set port_offset 20.0
+set port_offset 25.0
 set top_registers [llength [all_registers -clock_pins]]
 proc port_clock_pins {} {
   set leaves [dict create]
