@@ -135,6 +135,11 @@ proc save_stage {name} {
 # in run 19: functional paths up to 12.7 ps, scan links up to 10.3 ps.
 set hold_margin 20
 set scan_hold_margin 12
+# Functional hold repair keeps 30 ps of setup, the setup repair's own margin. At 1.000 ns it otherwise
+# put up to 86 ps of delay on the D pins of the port registers, behind the valid bit's select, where
+# the estimate's clock at FF came later than extraction's: extracted hold there was +58.9 ps and setup
+# -23.4 ps (run 25c).
+set hold_setup_margin 30
 proc repair_functional_then_scan_hold {buffer_percent {functional_margin ""} {scan_margin ""}} {
   if {$functional_margin eq ""} {
     set functional_margin $::hold_margin
@@ -144,7 +149,7 @@ proc repair_functional_then_scan_hold {buffer_percent {functional_margin ""} {sc
   }
   set scan_checks [get_lib_cells */SDFH*]
   set_disable_timing -from CLK -to SI $scan_checks
-  repair_timing -hold -hold_margin $functional_margin -max_buffer_percent $buffer_percent
+  repair_timing -hold -hold_margin $functional_margin -setup_margin $::hold_setup_margin -max_buffer_percent $buffer_percent
   unset_disable_timing -from CLK -to SI $scan_checks
   repair_timing -hold -hold_margin $scan_margin -max_buffer_percent $buffer_percent
 }
