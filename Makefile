@@ -43,6 +43,7 @@ help:
 	@echo "make insertion-delay  flat clock insertion delay against the cap"
 	@echo "make check-own-faults each own check on its bad input"
 	@echo "make prove-release    each changed module proved equal to release 1.1 (also prove-release-faults)"
+	@echo "make prove-grade      each module changed for 1.000 ns proved equal to release 1.2 (also prove-grade-faults)"
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics, constraints and budgets of both levels"
@@ -68,7 +69,7 @@ check-floorplan: bank_detail_place
 	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
 
 ci: lock bench mutants bank_detail_place equiv-bank early check-floorplan check-top-pins flow-check-faults check-own-faults \
-  prove-release prove-release-faults
+  prove-release prove-release-faults prove-grade prove-grade-faults
 	@echo "ci: every check passed"
 
 # Own checks on the final layouts

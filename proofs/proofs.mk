@@ -89,10 +89,47 @@ $(eval $(call gate_model,amu_port_buffer,20))
 prove-gate-model: $(addprefix prove-gate-model-,$(PROOF_GATE_MODELS))
 	@echo "prove-gate-model: the enable model agrees with the latch model in $(words $(PROOF_GATE_MODELS)) modules"
 
-# Release 1.1 sources, rewritten from the release commit
+# Modules changed for the 1.000 ns grade, proved against release 1.2: module, sources, options
+# The port buffer's head gate now opens only on a load, so with scan_en high it loads on every edge, where
+# release 1.2 held it; the proof holds scan_en low and starts in reset, as release 1.2's did.
+GRADE_MODULES :=
+define grade_proof
+GRADE_MODULES += $(1)
+GRADE_SOURCES_$(1) := $(2)
+GRADE_OPTIONS_$(1) := --reference $(CURDIR)/proofs/release_1_2 $(3)
+.PHONY: prove-grade-$(1)
+prove-grade-$(1):
+	$$(PROVE) $(1) $(2) --work $$(PROOFS_WORK)/grade $$(GRADE_OPTIONS_$(1))
+endef
+
+$(eval $(call grade_proof,amu_port_buffer,rtl/amu_pkg.sv rtl/top/amu_port_buffer.sv $(PROOF_GATE),--depth 2 $(PROOF_RESET) $(PROOF_SCAN_OFF)))
+
+.PHONY: prove-grade
+prove-grade: $(addprefix prove-grade-,$(GRADE_MODULES))
+	@echo "prove-grade: $(words $(GRADE_MODULES)) proofs against release 1.2 closed"
+
+# Each grade proof on a bad copy: module, the source it replaces, the bad copy, depth searched at the ports
+GRADE_FAULTS :=
+define grade_fault
+GRADE_FAULTS += $(1)
+.PHONY: prove-grade-fault-$(1)
+prove-grade-fault-$(1):
+	$$(PROVE) $(1) $$(GRADE_SOURCES_$(1)) --work $$(PROOFS_WORK)/grade_faults $$(GRADE_OPTIONS_$(1)) \
+	  --replace $(2)=tests/cases/prove_$(3).sv --expect-counterexample --depth $$(PROOF_FAULT_DEPTH) --port-depth $(4)
+endef
+
+$(eval $(call grade_fault,amu_port_buffer,rtl/top/amu_port_buffer.sv,port_buffer_head_from_tail_on_grant,4))
+
+.PHONY: prove-grade-faults
+prove-grade-faults: $(addprefix prove-grade-fault-,$(GRADE_FAULTS))
+	@echo "prove-grade-faults: every grade proof failed on its bad copy with a counterexample"
+
+# Sources of earlier releases, rewritten from the release commits
 .PHONY: release-sources check-release-sources
 release-sources:
 	$(PYTHON) proofs/reference.py
+	$(PYTHON) proofs/reference.py --release 1.2
 
 check-release-sources:
 	$(PYTHON) proofs/reference.py --check
+	$(PYTHON) proofs/reference.py --release 1.2 --check

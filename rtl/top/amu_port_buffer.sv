@@ -39,6 +39,8 @@ module amu_port_buffer
   logic                        incoming_to_head;
   logic                        head_valid_next;
   logic                        tail_valid_next;
+  logic                        head_from_tail;
+  logic                        head_load;
   logic                        head_clock;
   logic                        tail_clock;
 
@@ -73,21 +75,24 @@ module amu_port_buffer
   end
 
   // Head entry
-  // The head changes only when it is granted or empty, so its gate opens on those and never waits on
-  // req_valid. The head keeps its own enable, because an open gate does not mean an accepted request.
+  // The head's gate opens only on a load: the tail's entry when the head is granted, or an accepted
+  // request when the head is free. Inside the gate the entry picks between the two on registered state
+  // alone, so the port's valid reaches the gate's enable and not the data selects of every bit.
+  assign head_from_tail = head_grant && tail_valid;
+  assign head_load = head_from_tail || (accepted && incoming_to_head);
   amu_clock_gate u_head_gate (
     .clk(fab_clk),
-    .enable(head_grant || !head_valid || reset_active),
+    .enable(head_load),
     .test_enable(scan_en),
     .gated_clk(head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    if (head_grant && tail_valid) begin
+    if (head_from_tail) begin
       head_bank <= tail_bank;
       head_header <= tail_header;
       head_operand <= tail_operand;
-    end else if (accepted && incoming_to_head) begin
+    end else begin
       head_bank <= req_header[7:5];
       head_header <= incoming_header;
       head_operand <= req_operand;
