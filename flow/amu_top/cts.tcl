@@ -256,11 +256,10 @@ check_placement -verbose
 # inputs lose in setup. Each round puts one buffer ahead of the port registers on each of their leaves.
 # A bank has 4,897 flops and 18 register-file clock pins.
 set bank_registers 4915
-# At 1.000 ns the port registers aim 25 ps after the flat mean as global routes estimate it, so that a
-# second buffer is added where the first leaves them under 15 ps after it. Extraction put them 14 ps
-# below the estimate (run 25b), so they land about 10 ps after the flat mean, within sign-off's port
-# skew of the top's own mean (50 ps, the top's mean being about 20 ps before the flat mean).
-set port_offset 25.0
+# At 1.000 ns the port registers aim 10 ps after the flat mean as global routes estimate it, which
+# extraction put 4 ps before the flat mean (run 25b). Aimed later, at 25 ps, they landed 18 ps after it
+# and the request bits needed that much more hold delay, some of it on the valid bit's paths (run 25d).
+set port_offset 10.0
 set top_registers [llength [all_registers -clock_pins]]
 proc port_clock_pins {} {
   set leaves [dict create]
