@@ -11,14 +11,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival fab_clk]
 
 # Request ports
+# The layout flow may ask more of the inputs than the budget (see the flow's constraints).
+if {![info exists flat_input_lead]} {
+  set flat_input_lead 0
+}
+set request_input_budget [expr {$request_budget + $flat_input_lead}]
 set request_inputs [get_ports {req*_valid req*_header* req*_operand*}]
-set_input_delay {*}$outside -max $request_budget $request_inputs
+set_input_delay {*}$outside -max $request_input_budget $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max $request_budget [get_ports req*_ready]
 set_output_delay {*}$outside -min 0 [get_ports req*_ready]
 
 # Response ports
-set_input_delay {*}$outside -max $request_budget [get_ports rsp*_ready]
+set_input_delay {*}$outside -max $request_input_budget [get_ports rsp*_ready]
 set_input_delay {*}$outside -min 0 [get_ports rsp*_ready]
 set response_outputs [get_ports {rsp*_valid rsp*_payload*}]
 set_output_delay {*}$outside -max $request_budget $response_outputs

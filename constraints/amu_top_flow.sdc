@@ -8,4 +8,9 @@ set request_budget 555
 set ahb_budget 445
 set scan_budget 555
 
+# Time the request and response inputs from the flat mean arrival, which the ingress tiles balance to.
+# The banks' registers make it 21 to 29 ps later than the top's own mean, which the top's sign-off counts
+# from (runs 25b and 25e), so flat timing read every input path that much shorter of time.
+set flat_input_lead 25
+
 source [file join [file dirname [info script]] amu_top_common.sdc]

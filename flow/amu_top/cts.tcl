@@ -180,7 +180,17 @@ proc bank_clock_latency {slew {library BANK_LIB}} {
     set share [expr {($slew - $low) / ($high - $low)}]
     set sum [expr {$sum + [lindex $delays [expr {$point - 1}]] * (1 - $share) + [lindex $delays $point] * $share}]
   }
-  return [expr {$sum / 2}]
+
+  # Move from the middle of the two to the mean, which the bank's view stage measured
+  # Most registers sit near the latest, and the middle put the banks 15.5 ps early against flat timing (run 25e).
+  set summary [file rootname $::env($library)]_clock.txt
+  set channel [open $summary]
+  set text [read $channel]
+  close $channel
+  if {![regexp {mean_past_middle (-?[0-9.]+)} $text -> past]} {
+    error "cts: no mean_past_middle in $summary"
+  }
+  return [expr {$sum / 2 + $past}]
 }
 
 # Compare the banks' registers with the top's, in ps, on late arrivals at SS or early arrivals at FF
