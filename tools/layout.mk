@@ -56,7 +56,7 @@ bank_views: bank_finish
 	for corner in $(BANK_CORNERS); do \
 	  $(LAYOUT_STAGE) --stamp $(BANK_WORK)/views_$$corner.stamp \
 	    --inputs $(BANK_FLOW)/views.tcl $(BANK_FLOW)/settings.tcl $(BANK_FINAL)/amu_bank.odb constraints \
-	    --outputs $(BANK_ABSTRACT)/amu_bank_$$corner.lib \
+	    --outputs $(BANK_ABSTRACT)/amu_bank_$$corner.lib $(BANK_ABSTRACT)/amu_bank_$${corner}_clock.txt \
 	    -- $(BANK_ENV) BANK_THREADS=$(BANK_ROUTE_THREADS) BANK_VIEW_CORNER=$$corner \
 	    $(LAYOUT_TOOL) -no_init -no_splash -threads $(BANK_ROUTE_THREADS) -exit \
 	    -log $(BANK_WORK)/views_$$corner.log $(BANK_FLOW)/views.tcl || exit 1; \
