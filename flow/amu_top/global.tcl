@@ -87,6 +87,18 @@ if {[llength $placement_regions] > 0} {
         continue
       }
       set members [instances_of [list $prefix]]
+      # Leave the response buffer's read side out: its count and read select take the port's rspP_ready
+      # through the output arbiter, whose registers stand at the south end. Fenced beside banks 6 and 7
+      # they were the top's worst paths at 1.000 ns (run 25f).
+      if {$kind eq "response"} {
+        set kept {}
+        foreach inst $members {
+          if {![regexp {\.(count|read_select)\[} [string map {\\ {}} [$inst getName]]]} {
+            lappend kept $inst
+          }
+        }
+        set members $kept
+      }
       set width [expr {[cell_area $members] / ($high - $low) / $region_density}]
       set width [expr {ceil($width / $site_width) * $site_width}]
       dict set strip_widths $bank $kind [expr {$bank_keep_out + $width}]
@@ -120,6 +132,83 @@ if {[llength $placement_regions] > 0} {
     fence ports $members $left $bottom $right [expr {$bottom + $height}]
   }
 
+  # Stand each port's registers in columns above its own pins, in the order of the pins
+  # Head and tail registers of a bit sit beside each other over the bit's pin, and the port's output
+  # registers stand above them, each column holding consecutive pins, at half density.
+  # The registers are placed FIRM before global placement, so their logic gathers between them and the
+  # pins.
+  if {"port_columns" in $placement_regions} {
+    # Tier 0 holds the port registers and tier 1 the output registers
+    if {![info exists port_column_tiers]} {
+      set port_column_tiers {0 1}
+    }
+    set pitch [expr {2 * 1.35}]
+    set pitch [expr {ceil($pitch / $site_width) * $site_width}]
+    set port_bottom [expr {$core_bottom + 16 * $row_height}]
+    set slice [expr {($right - $left) / 4.0}]
+    set row_orient [dict create]
+    foreach row [$block getRows] {
+      dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set site_origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+    set site_dbu [ord::microns_to_dbu $site_width]
+    for {set port 0} {$port < 4} {incr port} {
+      # Key each register by the position of the pin that it serves
+      set pin_x [dict create]
+      foreach bterm [$block getBTerms] {
+        if {[regexp "^(req|rsp)${port}_(\\w+)(\\\[\\d+\\\])?$" [$bterm getName] -> side_name field bit]} {
+          set box [$bterm getBBox]
+          dict set pin_x "${side_name}_$field$bit" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+      set keyed {}
+      foreach inst [instances_of [list "g_port\[$port\].u_port_buffer." "g_output\[$port\].u_output_arbiter."]] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set key [expr {$left + ($port + 0.5) * $slice}]
+        set tier 0
+        if {[regexp {\.(head|tail)_(header|operand)(\[\d+\])} $name -> stage field bit] && [dict exists $pin_x req_$field$bit]} {
+          set key [dict get $pin_x req_$field$bit]
+        } elseif {[regexp {\.rsp_payload(\[\d+\])} $name -> bit] && [dict exists $pin_x rsp_payload$bit]} {
+          set key [dict get $pin_x rsp_payload$bit]
+          set tier 1
+        } elseif {[string match *u_output_arbiter* $name]} {
+          set tier 1
+        }
+        lappend keyed [list $inst $tier $key $name]
+      }
+      set keyed [lsort -index 3 $keyed]
+      set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+
+      # Fill columns across the port's slice, the output registers' tier above the port registers'
+      set columns [expr {int($slice / $pitch)}]
+      set slice_left [expr {$left + $port * $slice}]
+      set y $port_bottom
+      foreach tier $port_column_tiers {
+        set members [lsearch -all -inline -index 1 -integer $keyed $tier]
+        set rows [expr {int(ceil([llength $members] / double($columns)))}]
+        set index 0
+        foreach item $members {
+          set column [expr {$index / $rows}]
+          set row [expr {$index % $rows}]
+          set inst [lindex $item 0]
+          set inst_x [ord::microns_to_dbu [expr {$slice_left + $column * $pitch}]]
+          set inst_x [expr {$site_origin + round(($inst_x - $site_origin) / double($site_dbu)) * $site_dbu}]
+          set inst_y [ord::microns_to_dbu [expr {$y + $row * $row_height}]]
+          $inst setOrient [dict get $row_orient $inst_y]
+          $inst setLocation $inst_x $inst_y
+          $inst setPlacementStatus FIRM
+          incr index
+        }
+        set y [expr {$y + $rows * $row_height}]
+      }
+      puts [format "global: port %d, %d registers in %d columns from %.2f um, up to y %.2f um" \
+        $port [llength $keyed] $columns $slice_left $y]
+    }
+  }
+
   # Put the AHB slave at the north end
   if {"ahb" in $placement_regions} {
     set members [instances_of u_ahb_slave]
@@ -130,6 +219,15 @@ if {[llength $placement_regions] > 0} {
 
 # Place the top's cells
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Free the port registers' columns, so that legalization moves them off the taps that they cover
+if {"port_columns" in $placement_regions} {
+  foreach inst [instances_of {g_port g_output}] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # Stitch the chains by location
 source $::env(FLOW_DIR)/stitch.tcl
