@@ -304,3 +304,69 @@ alone. Four findings hold, and two hold in part.
      - The reduction is broken down by cell type (hold multiplexers and their
        inverters of 3,880 gated bits) and the target is at most 21,000 cells.
      - the top's ``synth_cells`` goal in sign-off; the cell table of run 24
+
+Release 1.3: the 1.000 ns speed grade
+-------------------------------------
+
+The speed grade's plan was reviewed from the requirements, the plan and
+release 1.2's records. All five findings hold, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bank's ``scan_out`` keeps its 900 ps budget in the functional mode,
+       which leaves 65 ps inside the bank at 1.000 ns, and the top's
+       ``scan_out`` is driven from bank 7, about 270 um from its pin. The
+       bank's setup repair leaves ``scan_en`` free and chases these first.
+     - serious
+     - Bank chains begin in the leaf nearest ``scan_in`` and end on the flop
+       nearest ``scan_out``; top chains pass the banks first and end on the
+       top flop nearest each ``scan_out`` pin. The scan ports are budgeted
+       with the rest, and the bank's setup repair holds ``scan_en`` at 0.
+     - the trial's class table; sign-off setup of both levels in both modes
+       and the scan shift simulation in the release 1.3 record
+   * - G2
+     - The bank would be closed against its 1.111 ns budgets, with 165 ps
+       inside for the response outputs where the flat share is 472 of
+       800 ps, and SLVT would go onto the output registers, on the side
+       where release 1.2 already put 698 hold buffers.
+     - serious
+     - The bank's budgets were set once from the trial's flat shares plus 80
+       ps, before any fix went into the bank; the earliest input stays at
+       -25 ps; the lead is derived again from flat hold once the bank's views
+       are final.
+     - the budget table of the hand-off; the lead's derivation in the plan
+       and the integration notes
+   * - G3
+     - Hold was held to release 1.2's figures, which the repair margins (8,
+       12 and 20 ps) and the measured drops (up to 6.0 and 10.3 ps) do not
+       guarantee, and a flop swapped to SLVT launches about 4 ps earlier.
+     - moderate
+     - Hold must be positive at sign-off, with each group's margin kept and
+       the drop from estimate to extraction measured again at 1.000 ns.
+       Every flavour swap is made before hold repair.
+     - the hold buffer and drop tables of the release 1.3 record
+   * - G4
+     - A power goal scaled from the whole 175.0 mW scales 86.4 mW for the
+       register files and 9.6 mW of leakage, which do not change with the
+       clock.
+     - moderate
+     - The goal is 199 mW: 79.0 mW scaled to 87.8 mW, plus the 96.0 mW that
+       does not scale, plus 8% for the flavour mix and repair. Leakage is
+       recorded by level and flavour.
+     - the ``power_mw`` goal in sign-off; the power by kind and flavour in
+       the release 1.3 record
+   * - G5
+     - Synthesis reads the functional constraints, so a shorter period gives
+       new cell counts, and the 21,000-cell goal leaves little room.
+     - minor
+     - The cell goal is the trial synthesis at 1.000 ns plus 5% (21,357).
+     - the ``synth_cells`` goal in sign-off; the trial synthesis in the
+       record "Trial at 1.000 ns"
