@@ -92,9 +92,9 @@ if {[llength $placement_regions] > 0} {
       # they were the top's worst paths at 1.000 ns (run 25f).
       if {$kind eq "response"} {
         set kept {}
-        foreach inst $members {
-          if {![regexp {\.(count|read_select)\[} [string map {\\ {}} [$inst getName]]]} {
-            lappend kept $inst
+        foreach member $members {
+          if {![regexp {\.(count|read_select)\[} [string map {\\ {}} [$member getName]]]} {
+            lappend kept $member
           }
         }
         set members $kept
