@@ -403,8 +403,16 @@ and at the top each port buffer's head and tail, each response buffer entry
 and each bank's link registers. Every gate of registers that have a reset has
 reset in its enable, so they are reset too. The response buffer entries have
 no reset, and their gates open only for a write, as their enable did before.
-The port buffers' gates take registered state only (a free entry, a grant),
-never a port input. Every gate's test enable is ``scan_en``.
+The tail's gate takes registered state only (a free tail behind a valid
+head). From the 1.000 ns grade the head's gate opens exactly on a load, the
+tail's entry on a grant or an accepted request into a free head, so
+``reqP_valid`` reaches that one gate's enable instead of the select of every
+head bit; inside the gate the head picks between the tail and the port on
+registered state. This is sequentially equal to release 1.2's head, which
+loaded on the same two conditions behind a gate that opened on a free head or
+a grant (``make prove-grade``). The gate's enable meets the clock gating check
+with the port's 555 ps budget, because the gate is clocked ahead of its
+leaves. Every gate's test enable is ``scan_en``.
 
 The ingress tiles balance their clock to the flat mean arrival, the mean clock
 arrival over every register of both levels, which is the arrival that flat
@@ -623,8 +631,8 @@ The top synthesized to 27,256 cells in release 1.1. Gating the 3,240 bits of
 the response buffer entries removes each bit's hold multiplexer and the
 inverter that fed it (about 6,480 cells), and gating the 640 data bits of the
 port buffers' tail entries removes their multiplexers (about 640). The heads
-keep their selects and the link registers had no hold multiplexer, so their
-gates save no cells. With 56 gates and 8 registers added, the expected count
+keep their selects (in release 1.3 a two-way select on registered state) and
+the link registers had no hold multiplexer, so their gates save no cells. With 56 gates and 8 registers added, the expected count
 is about 20,200, and synthesis gives 20,094. The goal is at most 21,000.
 
 Test
