@@ -1,4 +1,4 @@
-# Hold repair on the routed top
+# Setup and hold ECO on the routed top
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
@@ -8,6 +8,49 @@ report_corners extracted
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
+
+# Swap the cells of every functional path under the margin at SS to SLVT
+# Flavours share their footprint and pins, so a routed layout needs no new placement or wires.
+proc swap_failing_to_slvt {margin} {
+  set was $::functional
+  functional_mode 1
+  set scope [expr {[llength $::corners] > 1 ? [list -corner slow] : {}}]
+  set paths [find_timing_paths -path_delay max {*}$scope -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set swapped 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -quiet -of_objects $pin]
+      if {![llength $inst]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        continue
+      }
+      if {![llength [get_lib_cells -quiet */${stem}SL]]} {
+        continue
+      }
+      replace_cell $inst ${stem}SL
+      incr swapped
+    }
+  }
+  functional_mode $was
+  puts "slvt swap: [llength $paths] endpoints under $margin ps, $swapped cells swapped"
+  return $swapped
+}
+
+# Swap the last setup misses to SLVT on the extracted wires, before any hold repair
+# The flow times the request inputs from the flat mean, so a path kept here meets flat timing too. Flat
+# timing still read up to 10 ps less than the flow's extraction on two request paths (run 25h).
+set setup_eco_margin 15
+if {[swap_failing_to_slvt $setup_eco_margin] > 0} {
+  report_corners swapped
+}
 
 # Repair only where hold misses the margin of its group
 # The global-route estimate can put the spine's clock at the bank pins late at FF, so the paths from the
