@@ -7,7 +7,7 @@ BANK_FLOW := flow/amu_bank
 BANK_NETLIST ?= build/amu_bank/synth/amu_bank.v
 BANK_NETLIST_TARGET ?= synth-bank
 BANK_LAYOUT_SDC ?= constraints/amu_bank_flow.sdc
-BANK_SDC_SOURCES := constraints/amu_bank_common.sdc constraints/margins.sdc
+BANK_SDC_SOURCES := constraints/amu_bank_common.sdc constraints/margins.sdc $(BANK_LAYOUT_SDC)
 BANK_WORK ?= build/amu_bank/layout
 BANK_ENV = env BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_LAYOUT_SDC) BANK_WORK=$(BANK_WORK) \
   BANK_THREADS=$(LAYOUT_THREADS)

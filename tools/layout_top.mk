@@ -23,6 +23,7 @@ TOP_ENV = env PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=flow/amu_top \
 TOP_LAYPNR = laypnr -threads 4 -no_splash -exit
 TOP_STAGE = scripts/stage.py --stamp $(TOP_LAYOUT)/$(1).stamp \
   --inputs $(2) flow/amu_top/libraries.tcl $(TOP_OUTLINE_FILE) flow/amu_top/$(3).tcl $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+  $(TOP_LAYOUT_SDC) \
   $(basename $(TOP_BANK_LIB))_clock.txt $(basename $(TOP_BANK_FAST_LIB))_clock.txt \
   constraints/amu_top_common.sdc constraints/margins.sdc \
   --outputs $(TOP_LAYOUT)/$(1).odb $(TOP_LAYOUT)/$(1).def \
