@@ -132,6 +132,21 @@ if {[llength $placement_regions] > 0} {
     fence ports $members $left $bottom $right [expr {$bottom + $height}]
   }
 
+  # Put the response side's port registers at the south end: the output registers, and each response
+  # buffer's count and read select, which take rspP_ready through the output arbiter
+  # Left free, the output registers stood at the middle of the spine, between the eight response buffers
+  # that feed them, and rspP_ready ran 145 um north to them and on to the counts (run 26).
+  if {"outputs" in $placement_regions} {
+    set members [instances_of {g_output}]
+    foreach member [instances_of {g_response}] {
+      if {[regexp {\.(count|read_select)\[} [string map {\\ {}} [$member getName]]]} {
+        lappend members $member
+      }
+    }
+    set height [expr {ceil([cell_area $members] / ($right - $left) / $region_density / $row_height) * $row_height}]
+    fence outputs $members $left $bottom $right [expr {$bottom + $height}]
+  }
+
   # Stand each port's registers in columns above its own pins, in the order of the pins
   # Head and tail registers of a bit sit beside each other over the bit's pin, and the port's output
   # registers stand above them, each column holding consecutive pins, at half density.

@@ -10,7 +10,7 @@ set pin_plan spine
 
 # Regions for the link registers and response buffers beside each bank, and for the AHB slave
 # The port registers need none, since their pins hold them at the south end.
-set placement_regions {link response ahb}
+set placement_regions {link response ahb outputs}
 
 # Top registers clocked ahead of the banks' mean register arrival at SS, in ps, on global-route estimates
 # The lead lies between the bank's earliest-input budget and the hold margin into the top. Where the
