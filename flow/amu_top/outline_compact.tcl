@@ -15,9 +15,9 @@ set placement_regions {link response ahb outputs}
 # Top registers clocked ahead of the banks' mean register arrival at SS, in ps, on global-route estimates
 # The lead lies between the bank's earliest-input budget and the hold margin into the top. Where the
 # register tree comes later than that, the trunk to the banks is delayed. At 1.000 ns, with the bank's
-# final views, run 25e measured flat at FF the earliest bank input 22.8 ps before the banks' mean clock
-# (25 ps allowed) and 34.4 ps of hold into the top (20 ps kept), with a lead of 28.8 ps at FF and 34.0 ps
-# at SS. The top's registers may so move 2.2 ps earlier or 14.4 ps later at FF, a lead between 14.4 and
-# 31.0 ps at FF. The middle, 22.7 ps, is 26 ps at SS by that run's ratio.
-set register_lead 26.0
+# final views and the banks placed at their mean arrival, run 27a measured flat at FF the earliest bank
+# input 30.4 ps before the banks' mean clock (25 ps allowed) and 37.0 ps of hold into the top (20 ps
+# kept), with a lead of 29.5 ps at FF and 29.7 ps at SS. The top's registers must so move 5.4 to 17.0 ps
+# later at FF, a lead between 12.5 and 24.1 ps. The middle is 18 ps, at SS as at FF in that run.
+set register_lead 18.0
 set trunk_delay 1
