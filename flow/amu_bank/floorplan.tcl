@@ -38,13 +38,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core from the target utilization.
+# Take the core that was sized at RTL freeze from the target utilization
 # Heights go in steps of 2.16 um and widths in steps of 0.432 um, the common multiples of the rows, sites
-# and M4 and M5 tracks, so that a mirrored copy of the bank keeps every grid.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+# and M4 and M5 tracks, so that a mirrored copy of the bank keeps every grid. Sized again from a later
+# synthesis, the outline would follow the netlist (1.000 ns grew it by one step, run 26).
+lassign $frozen_core core_width core_height
 
 # Keep the macro row and its channels inside the core
 set macro [$db findMaster $macro_master]

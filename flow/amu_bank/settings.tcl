@@ -23,6 +23,8 @@ set corner SS
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.53
+# Core fixed at RTL freeze: 53% of the synthesized area with scan flops and the nine register files
+set frozen_core {156.816 64.800}
 set utilization_limit 0.65
 set aspect_ratio 2.5
 # The core edge sits on a common multiple of the row height and the M4 track pitch,
