@@ -19,8 +19,8 @@ set placement_regions {link response ahb outputs}
 # input 30.4 ps before the banks' mean clock (25 ps allowed) and 37.0 ps of hold into the top (20 ps
 # kept), with a lead of 29.5 ps at FF and 29.7 ps at SS. The top's registers must so move 5.4 to 17.0 ps
 # later at FF, a lead between 12.5 and 24.1 ps. The stage moves the registers in buffer steps of about
-# 17 ps, so it cannot reach the middle (18 ps) from the 27.3 ps that its estimate read: a target of 16 ps
+# 17 ps, so it cannot reach the middle (18 ps) from the 25.8 ps that its estimate read: a target of 14 ps
 # takes one more step, to about 12 ps at FF, which keeps the bank inputs within their budget. Hold into the
 # top is then near its 20 ps margin, and the repair pads what falls under it.
-set register_lead 16.0
+set register_lead 14.0
 set trunk_delay 1
