@@ -5,7 +5,8 @@ Linaria-AMU completes PCIe AtomicOps (FetchAdd, Swap and CAS on 32-bit and
 64-bit words) for sixteen hosts against a 64 KB window held in on-die SRAM.
 Four ingress ports feed eight banks through a 4x8 request crossbar, and every
 accepted request returns exactly one response through a 8x4 response crossbar.
-The block runs on one clock, ``fab_clk``, at 0.9 GHz (1.111 ns). This document
+The block runs on one clock, ``fab_clk``, at 1.0 GHz (1.000 ns), a speed grade above
+the specification's 0.9 GHz; every cycle count is the same at both. This document
 gives what you see at the ports and registers, fully enough to verify the block
 from it.
 

@@ -256,6 +256,21 @@ at SS is 12 ps, one buffer step below, which reached 8.3 ps at SS and 32.3 ps
 at FF (run 24): the earliest bank input is then 15.0 ps early, and the longest
 request share into any bank, banks 6 and 7 included, is 135.8 of its 500 ps.
 
+At 1.000 ns the lead was derived again once the bank's views were final.
+The clock stage now places the banks' registers at their mean clock arrival,
+which the bank's view stage writes beside the earliest and latest; the middle
+of those two had put the banks 15.5 ps early (run 25e). Flat timing at FF then
+read the earliest bank input 30.4 ps before the banks' mean clock and 37.0 ps
+of hold into the top, at a lead of 29.5 ps at FF (run 27a). Moving the top's
+registers x ps later at FF gives -30.4 + x >= -25 and 37.0 - x >= 20, so the
+lead at FF lies between 12.5 and 24.1 ps. The stage moves the registers in
+buffer steps of about 17 ps, so from the 25.8 ps that its estimate read it
+could stop there or take one step more. A target of 14 ps takes the step,
+which keeps every bank input within its budget and leaves the hold into the
+top near its margin, where the repair pads it. Top-to-bank setup into banks 6
+and 7 is not bound by it: the longest request share into any bank is about
+110 to 160 ps of its 220 ps budget.
+
 The hold stage after routing stays for whatever the repair before routing
 leaves. It repairs against the extracted parasitics only if an endpoint has
 less than 15 ps: the 2.5 ps that sign-off read below the flow's extraction in
