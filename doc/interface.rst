@@ -6,7 +6,7 @@ Linaria-AMU completes PCIe AtomicOps (FetchAdd, Swap and CAS on 32-bit and
 Four ingress ports feed eight banks through a 4x8 request crossbar, and every
 accepted request returns exactly one response through a 8x4 response crossbar.
 The block runs on one clock, ``fab_clk``, at 1.0 GHz (1.000 ns), a speed grade above
-the specification's 0.9 GHz; every cycle count is the same at both. This document
+the specification's 0.9 GHz, with the same cycle counts. This document
 gives what you see at the ports and registers, fully enough to verify the block
 from it.
 
