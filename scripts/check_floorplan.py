@@ -9,7 +9,7 @@ import sys
 
 ROTATED = {"E", "W", "FE", "FW"}
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
-PASSTHROUGH = re.compile(r"^(BUF|INV|HB)")
+PASSTHROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 class ParseError(Exception):
@@ -285,7 +285,7 @@ def trace_loads(design, net, pin_name, loads_by_net):
             elif pin == "A" and PASSTHROUGH.match(master):
                 output = design["output_net"].get((instance, "Y"))
                 if output:
-                    stack.append((output, parity ^ master.startswith("INV")))
+                    stack.append((output, parity ^ master.startswith(("INV", "CKINV"))))
     return found, inversions, seen
 
 
