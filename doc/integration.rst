@@ -90,29 +90,34 @@ between x = 183.5 and 213.5 um, on M3 and M5. Release 1.0's die was 397.0 x
 Clock and timing
 ----------------
 
-``fab_clk`` runs at 1.111 ns in functional mode and 10 ns in scan shift. The
-block's clock insertion runs from the ``fab_clk`` port to every flop and SRAM
-clock pin. It is measured flat at SS, on late arrivals without the on-chip
-variation derate, for each clock edge from that edge's own time. The falling
-edge is the later one: 344.6 to 391.9 ps (skew 47.3 ps), against 326.2 to
-372.6 ps for the rising edge, so the insertion delay is 391.9 ps, under the
-590 ps cap.
+``fab_clk`` runs at 1.000 ns in functional mode and 10 ns in scan shift. The
+specification asks for 1.111 ns (0.9 GHz). The block is built and timed for
+1.000 ns, with every cycle count unchanged. The block's clock insertion runs
+from the ``fab_clk`` port to every flop and SRAM clock pin. It is measured
+flat at SS, on late arrivals without the on-chip variation derate, for each
+clock edge from that edge's own time. The figures are in the insertion-delay
+report of the hand-off and in the README, against the cap of 590 ps.
 
 Balance your port tiles to the flat mean arrival in the table below. It is the
 mean clock arrival over every register of both levels, the arrival from which
 flat timing counts the port budgets. The port and output registers are clocked
-close to it, 15.9 ps before it on average at SS and 14.6 ps at FF. The top's own
-sign-off counts the port budgets from the mean over the top's registers alone,
-which comes earlier still. The figures are from run 24:
+close to it, 3.8 ps after it on average at SS. The top's own sign-off counts
+the port budgets from the mean over the top's registers alone, which comes
+19.2 ps earlier. The figures are from run 28:
 
 ==========================================  ==============  ==============
 Clock arrival, rising edge, late (ps)       SS              FF
 ==========================================  ==============  ==============
-flat mean, to balance the tiles to          377.9           240.6
-mean of the top's own registers             360.5           223.4
-port registers (``reqP_`` side)             355.8 to 368.6  219.6 to 231.3
-output registers (``rspP_`` side)           350.9 to 369.9  219.2 to 228.4
+flat mean, to balance the tiles to          370.9           236.7
+mean of the top's own registers             351.7           220.4
+port registers (``reqP_`` side)             364.6 to 383.7  223.3 to 243.0
+output registers (``rspP_`` side)           358.5 to 382.3  224.6 to 237.5
 ==========================================  ==============  ==============
+
+The top's registers lead the banks' by 22.6 ps at SS and 19.2 ps at FF. The
+lead is set so that the top's link registers change a bank's inputs no
+earlier than 25 ps before the bank's mean clock at FF (21.0 ps in run 28),
+which is the bank's earliest-input budget.
 
 The port budgets count from the mean clock arrival at the registers:
 

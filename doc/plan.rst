@@ -213,6 +213,17 @@ scan margin, so a scan link never gets the functional margin. After routing
 the top's hold stage repairs a functional endpoint under 15 ps and a scan link
 under 5 ps, on extracted wires.
 
+The drop was measured again at 1.000 ns, in the open timer at FF, on each
+level's repair-stage layout against its extracted final layout (run 25's
+bank, run 28a's top; endpoints estimated under 40 ps). In the bank the worst
+drop was 3.5 ps on scan links and 2.8 ps on functional paths, inside their
+margins. At the top it was 14.2 ps on scan links, above their 12 ps margin,
+11.2 ps on port inputs and 4.8 ps on functional paths, and the least
+extracted hold was 13.0 ps on scan links, 17.0 ps on port inputs and 40.5 ps
+from the banks. The open timer's global-route estimate is not the flow's own
+(it read -2.7 ps where the repair had left 12 ps), so the top's figures carry
+that difference too. Every margin is kept, and hold at sign-off is the goal.
+
 Each bank link has registers at both ends. The bank registers every input at
 its pin and drives every output from a register, and the top's link registers
 and response buffers stand beside the bank's pin edge. Hold on the 656

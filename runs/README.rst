@@ -373,3 +373,63 @@ sign-off's record check holds later runs within 2% of it.
      - 16,908 and 9 macros; 30,030 and 8 banks; 175.0 mW
      - 120,913 die (397.0 x 304.6 um)
      - :doc:`power_recovery`, ``signoff_run24_amu_bank.txt``, ``signoff_run24_amu_top.txt``
+   * - 25
+     - 0c1b85b
+     - amu_bank
+     - routed at 1.000 ns, views, sign-off ``timing``, ``clocks`` and ``sdc``
+     - +0.3 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - none
+     - 0
+     - 892 hold buffers, no SLVT
+     - 11,168 die (outline grown, see run 26)
+     - :doc:`release_1_3`
+   * - 25a to 25i
+     - f6373e8 to c8f5a41
+     - amu_top
+     - routed at 1.000 ns, flat timing (working builds)
+     - flat -137.8 (25a) to +13.4 (25i)
+     - flat -7,973 (trial) to 0
+     - flat +9.4 (25b, 25e, 25i)
+     - none after routing
+     - 0
+     - port buffer's head gate changed in 25e
+     - 120,913 die
+     - :doc:`release_1_3`
+   * - 26
+     - c8f5a41
+     - both
+     - ``make signoff`` from a clean checkout, stopped in the top's sign-off: top setup -0.6 (sign-off), bank outline goal missed
+     - flat -28.8
+     - flat -397.9
+     - not read
+     - none
+     - 0
+     - not counted
+     - bank 11,168 die
+     - :doc:`release_1_3`
+   * - 27a to 27c
+     - 34522a0 to a067a41
+     - amu_top
+     - routed, flat timing (working builds)
+     - flat +16.1
+     - 0
+     - flat +9.4; earliest bank input -30.4 ps
+     - none
+     - 0
+     - not counted
+     - 120,913 die
+     - :doc:`release_1_3`
+   * - 28a
+     - 51251ac
+     - both
+     - routed, flat timing (working build)
+     - flat +19.2
+     - 0
+     - flat +7.9; earliest bank input -21.0 ps
+     - none
+     - 0
+     - 17,605 and 9 macros; 30,981 and 8 banks
+     - bank 11,138 die; 120,913 die
+     - :doc:`release_1_3`

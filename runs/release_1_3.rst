@@ -1,0 +1,200 @@
+Release 1.3: closing at 1.000 ns
+================================
+
+Release 1.3 runs release 1.2's design at a functional period of 1.000 ns. The
+trial of release 1.2's databases at that period (run record "Trial at 1.000
+ns") found the bank's scan outputs, response outputs and adder paths, and the
+top's request and response ports short. Runs 25a to 25i closed them one cause
+at a time on a working build, and run 26 is the clean ``make signoff`` of the
+release. Each run below names what changed and what it gave.
+
+The bank
+--------
+
+The bank's budgets were set once from the trial's flat shares plus 80 ps
+before anything else changed in it (request 220 ps, control 200, response
+560, scan in 700, scan out 480, earliest input -25 ps). Its chains now start
+in the clock leaf nearest each ``scan_in`` pin and end on the flop nearest
+each ``scan_out`` pin, 13.7 to 15.2 um away on run 25's tree. Setup repair
+runs with ``scan_en`` held at 0, and a swap to SLVT of the cells on the paths
+still under 10 ps follows it, ahead of hold repair, at the repair and global
+route stages.
+
+At 1.000 ns setup repair alone closed the adder paths: the swap found no
+endpoint under its margin at either stage, so the bank has no SLVT cell. On
+release 1.2's repaired bank, timed at 1.000 ns, the same swap took 586 cells
+(3.1%) and the functional TNS from -2,490 to -384 ps, so it stands ready for a
+layout that needs it. Sign-off's timing of run 25's bank gave setup +0.3 ps
+(``scan_in[3]`` into ``u_response.rsp_payload[80]``, whose scan input hold
+repair had filled to the setup margin) and hold +9.2 ps. Its first ``sdc``
+check failed: a later ``[[timing.port]]`` entry can only tighten the
+catch-all, and the scan outputs' 480 ps sat under the 560 ps of the response
+link there. The entries were turned round (catch-all 480 ps, response link
+560 ps) and the check passed.
+
+Hold in the bank, estimate against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/hold_slacks.tcl`` times every endpoint's hold at FF in the
+open timer, on the repair stage's layout with placement estimates (as the
+repair saw it) and on the final layout with its extracted parasitics.
+``scripts/hold_groups.py --slacks`` groups them (run 25's bank, 892 hold
+buffers):
+
+================================  ===========  =========  ===========  ==========  ===========
+Group                             Hold         Endpoints  Mean change  Worst       Least
+                                  buffers      near       (ps)         drop (ps)   extracted
+================================  ===========  =========  ===========  ==========  ===========
+scan links                        334          227        +8.5         -3.5        13.4 ps
+inputs from the bank's ports      383          186        +1.0         -2.1        22.0 ps
+paths into macro pins             18           13         +5.5         -7.2        28.9 ps
+functional paths inside the bank  156          157        +4.9         -2.8        20.7 ps
+scan enable                       1            0          -1.7         -3.9        48.7 ps
+================================  ===========  =========  ===========  ==========  ===========
+
+No group dropped more than its margin keeps (8 ps on scan links, 20 ps on
+functional paths), so the margins stay.
+
+The top
+-------
+
+Run 25a took the top to 1.000 ns with only the new period and the chains.
+Slew repair behind the tree then put three buffers (150 ps) on the clock
+trunk's root net, after the lead over the banks had been set, and flat setup
+fell to -137.8 ps with the banks 150 ps behind the top. The trunk's nets are
+now kept from repair.
+
+======  ==================================================  ==========  =========  ====================================
+Run     Change                                              Flat setup  Flat hold  Worst flat path
+======  ==================================================  ==========  =========  ====================================
+25a     1.000 ns, new chains                                -137.8      not read   banks 150 ps late (trunk)
+25b     trunk nets kept from repair                         -21.3       +9.4       ``req3_valid`` to ``head_header[5]``
+25c     six rounds of request-bit delay (three before)      -46.7       not read   ``req3_valid`` to ``head_operand[114]``
+25d     port registers aimed 25 ps after the flat mean,     -42.3       not read   ``req1_valid`` to ``tail_valid``
+        hold repair keeps 30 ps of setup
+25e     head gate opens only on a load (RTL)                -39.1       +9.4       ``req1_header[27]`` to ``head_header[29]``
+25f     banks at their mean clock arrival, lead of 26 ps,   -32.1       not read   ``rsp0_ready`` to ``count[2]``
+        request inputs timed from the flat mean (25 ps)
+25g     count and read select out of the response fences    -5.5        not read   ``req2`` to ``head_operand[89]``
+25h     request inputs timed 35 ps past their budget        -6.2        not read   ``req2_header`` to ``head_header[29]``
+25i     last setup misses swapped to SLVT after routing     +13.4       +9.4       ``req1`` to ``tail_header[31]``
+======  ==================================================  ==========  =========  ====================================
+
+Runs 25b to 25d. Every request path ran from ``reqP_valid`` through the head
+entry's load select to all 163 head bits. At 1.111 ns hold repair had put 111
+ps of delay on the D pins of those registers, because each bit's own input
+needs some hold delay; at 1.000 ns the same delay stood on the valid bit's
+paths. Clocking the port registers later moves setup and hold together, so
+run 25d only moved the delay onto more of the valid bit's paths (about 300 ps
+on ``req1_valid`` to ``tail_valid``). Extraction also read +58.9 ps of hold
+where run 25c's repair had padded a D pin with three buffers, so the top's
+functional hold repair now keeps 30 ps of setup.
+
+Run 25e (RTL). The head's gate now opens exactly on its two load conditions
+and the head picks between the tail and the port on registered state, so the
+port's valid reaches one gate's enable and not the data selects. The module
+is sequentially equal to release 1.2 (``make prove-grade``), the bench passes
+with 4.000 atomics per cycle and 9 cycles in every bank, and the top's mutant
+score is 93.3% (28 of 30, one set aside), as in release 1.2. The top
+synthesizes to 19,864 cells.
+
+Run 25f. The top's clock stage placed the banks' registers at the middle of
+the view's earliest and latest arrivals, 15.5 ps before their flat mean, so
+the lead came out at 34.0 ps for a target of 12. The bank's view stage now
+writes the mean beside the earliest and latest, and the top uses it. The lead
+was derived again from run 25e's flat hold at FF: the earliest bank input was
+22.8 ps before the banks' mean clock (25 ps allowed) and the hold into the top
+34.4 ps (20 kept), so the top's registers could move 2.2 ps earlier or 14.4 ps
+later, a lead of 14.4 to 31.0 ps at FF. The target is the middle, 26 ps at SS.
+Flat timing counts the port budgets from the flat mean, 21 to 29 ps after the
+top's own mean that the flow times from, so the flow now times the request
+and response inputs from the flat mean.
+
+Run 25g. The response buffers' count and read select registers capture
+``rspP_ready`` through the output arbiter at the south end, but they stood in
+the fences beside their banks, up to 250 um north. Left free, they moved
+south, and the response class closed.
+
+Runs 25h and 25i. The flow's lead on the inputs went from 25 to 35 ps, the
+measured 28.4 ps and a little more, and the routed top's last paths under 15
+ps at SS took their SLVT flavour (4 endpoints, 24 cells), which shares the
+footprint and pins, so nothing moved. Flat setup closed at +13.4 ps.
+
+Run 26 and the runs after it
+----------------------------
+
+Run 26 was ``make signoff`` from a clean checkout of c8f5a41 into an empty
+build folder. Its flat setup was -28.8 ps, on the response buffers' counts,
+and the top's sign-off missed setup by 0.6 ps on the same paths. The working
+build had not shown this, for a reason in the flow: the top's placement stages
+read the flow constraints but redid only when the floorplan's database
+changed, and runs 25h and 25i kept run 25g's placement, made with the inputs
+timed 25 ps past their budget. Every layout stage at both levels now takes
+the flow constraints as an input. Run 26 also failed the bank's outline goal
+(11,168 um2 against at most 11,140): the floorplan sized the core again from
+the synthesis at 1.000 ns, one width step larger. The core is now fixed at
+its RTL-freeze size (156.816 x 64.800 um).
+
+======  ==================================================  ==========  =========  ==========================
+Run     Change                                              Flat setup  Flat hold  Earliest bank input (FF)
+======  ==================================================  ==========  =========  ==========================
+26      clean ``make signoff`` of c8f5a41                   -28.8       not read   not read
+27a     output registers, counts and read selects fenced    +16.1       +9.4       -30.4 ps (25 allowed)
+        at the south end
+27b     lead target 18 ps                                   as 27a      as 27a     as 27a
+27c     lead target 16 ps                                   as 27a      as 27a     as 27a
+28a     bank core at its RTL-freeze size, lead target 14    +19.2       +7.9       -21.0 ps
+======  ==================================================  ==========  =========  ==========================
+
+Run 27a. In run 26 the output registers stood at the middle of the spine,
+between the eight response buffers that feed them, so ``rspP_ready`` ran 145
+um north to them and on to the counts. The output registers and the response
+buffers' counts and read selects, 424 registers, are now fenced at the south
+end (174.3 to 214.5 um by 6.5 to 14.9 um), and the response entries stay
+beside their banks. Flat setup closed at +16.1 ps, but the earliest bank
+input came 30.4 ps before the banks' mean clock, beyond the bank's 25 ps
+budget, at a lead of 29.5 ps at FF.
+
+Runs 27b and 27c. The lead was derived again from run 27a (see the plan):
+between 12.5 and 24.1 ps at FF. The clock stage moves the top's registers in
+buffer steps of about 17 ps and had stopped at 25.8 ps on its estimate, which
+targets of 18 and 16 ps still accepted, so both runs repeated run 27a. A
+target of 14 ps takes the step.
+
+The south end
+-------------
+
+The port registers stood 30 to 128 um north of their pins and the output
+registers in the second row of banks (median 127 to 131 um) in runs 19 to 24.
+``flow/amu_top/south_end.tcl`` measured run 25's placement: the spine's south
+end up to y = 30 um holds 1,592 um2 of rows, of which 177 um2 (11%) were used,
+and 1,785 nets crossed the band's north edge. The space was there; the
+registers were pulled north by their loads, since each head bit drives the
+crossbar of all eight banks and each output register reads the response
+buffers of all eight.
+
+Two layouts stood the registers above their own pins in columns, as FIRM
+cells during global placement (``port_columns`` in ``placement_regions``),
+and were judged at global route against run 25 with ideal clocks:
+
+===========================  ==========  ==============  ===============  ==============
+Layout                       Congested   Request class   Response class   AHB class
+                             edges
+===========================  ==========  ==============  ===============  ==============
+free (run 25)                26          12, -7.9 ps     34, -74.0 ps     0
+port and output registers    69          0               79, -76.4 ps     150, -35.3 ps
+port registers only          30          6, -20.5 ps     31, -93.7 ps     25, -31.8 ps
+===========================  ==========  ==============  ===============  ==============
+
+The classes give failing endpoints and worst slack, on global routes with
+ideal clocks and before repair. Neither layout overflowed as release 1.2's
+regions had (13,125 to 102,169 edges), but each traded the request class for
+the response and AHB classes, so no outline uses them. Run 25g instead freed the registers that capture
+``rspP_ready`` from the fences, which is what the response class needed.
+
+What was not run
+----------------
+
+Flat hold was read in runs 25b, 25e and 25i only. Sign-off was run on the
+working build for the bank's timing and ``sdc`` checks and the top's
+function checks and mutants, and on run 26 for everything.
