@@ -119,10 +119,12 @@ handoff: bank_routed top_routed
 	  build/amu_top/reports/view_against_flat.rpt $(HANDOFF)/amu_top/
 
 	# Write the budgets of both levels beside the top's flat share at each bank
+	# A share over its budget fails the target once every view is written.
+	rm -f build/handoff_budgets_missed
 	$(PYTHON) scripts/budgets.py --bank-sdc constraints/amu_bank_common.sdc \
 	  --top-sdc func=constraints/amu_top_func.sdc shift=constraints/amu_top_shift.sdc \
 	  --slow build/amu_top/reports/flat_outside_slow.csv --fast build/amu_top/reports/flat_outside_fast.csv \
-	  --def build/amu_top/final/amu_top.def --out $(HANDOFF)/budgets.txt
+	  --def build/amu_top/final/amu_top.def --out $(HANDOFF)/budgets.txt || touch build/handoff_budgets_missed
 
 	# Add the insertion-delay report and the testbench's latency of each bank
 	$(MAKE) --no-print-directory insertion-delay $(FINAL_CHECKS)
@@ -134,4 +136,6 @@ handoff: bank_routed top_routed
 
 	# Hold the folder to the file table of the integration notes
 	$(PYTHON) scripts/check_handoff.py --notes doc/integration.rst --handoff $(HANDOFF)
+	@if [ -e build/handoff_budgets_missed ]; then \
+	  echo "handoff: views in $(HANDOFF), but a flat share misses its budget ($(HANDOFF)/budgets.txt)"; exit 1; fi
 	@echo "handoff: views in $(HANDOFF)"
