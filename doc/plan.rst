@@ -214,10 +214,9 @@ the top's hold stage repairs a functional endpoint under 15 ps and a scan link
 under 5 ps, on extracted wires.
 
 The drop was measured again at 1.000 ns, in the open timer at FF, on each
-level's repair-stage layout against its extracted final layout (run 25's
-bank, run 28a's top; endpoints estimated under 40 ps). In the bank the worst
-drop was 3.5 ps on scan links and 2.8 ps on functional paths, inside their
-margins. At the top it was 14.2 ps on scan links, above their 12 ps margin,
+level's repair-stage layout against its extracted final layout (run 28;
+endpoints estimated under 40 ps). In the bank the worst drop was 3.2 ps on
+scan links and 5.0 ps on functional paths, inside their margins. At the top it was 14.2 ps on scan links, above their 12 ps margin,
 11.2 ps on port inputs and 4.8 ps on functional paths, and the least
 extracted hold was 13.0 ps on scan links, 17.0 ps on port inputs and 40.5 ps
 from the banks. The open timer's global-route estimate is not the flow's own
@@ -645,7 +644,8 @@ hold buffers on scan links             bank 4,829,    chains stitched by clock l
 =====================================  =============  =========================================
 
 The register file's view charges 1.345 pJ at every edge of ``rclk`` and
-``wclk``, enabled or not, which is 4.84 mW a file at 0.9 GHz. In the workload
+``wclk``, enabled or not, which is 4.84 mW a file at 0.9 GHz (5.38 mW at 1.0
+GHz). In the workload
 a data file reads in 6% and writes in 9% of the cycles, and the lock table
 reads in 48% and writes in 3%, so gating each port's clock by its enable
 leaves about 4.1 mW of the 43.5 mW in each bank (a 39.5 mW saving, eight
@@ -658,8 +658,18 @@ the response buffer entries removes each bit's hold multiplexer and the
 inverter that fed it (about 6,480 cells), and gating the 640 data bits of the
 port buffers' tail entries removes their multiplexers (about 640). The heads
 keep their selects (in release 1.3 a two-way select on registered state) and
-the link registers had no hold multiplexer, so their gates save no cells. With 56 gates and 8 registers added, the expected count
-is about 20,200, and synthesis gives 20,094. The goal is at most 21,000.
+the link registers had no hold multiplexer, so their gates save no cells.
+With 56 gates and 8 registers added, the expected count is about 20,200, and
+synthesis gives 20,094. The goal was at most 21,000.
+
+At 1.000 ns the power goal is at most 199 mW. Of release 1.2's 175.0 mW,
+86.4 mW is what sign-off adds for the register files and 9.6 mW is leakage,
+neither of which changes with the clock, and 79.0 mW scales with it to 87.8
+mW, so 183.8 mW, plus 8% for the flavour mix and the added repair. Run 28
+draws 185.6 mW, and its leakage (9.6 mW at TT) is recorded by level and
+flavour. The synthesis at 1.000 ns gave 20,340 top cells before the head gate
+changed and 19,864 after it, and the goal is the former plus 5%, 21,357
+cells.
 
 Test
 ----
@@ -667,12 +677,15 @@ Test
 Every flop but the two synchronizer stages is a scan flop. ASAP7 scan flops
 have only QN and no reset, so functional flops use the synchronized reset
 synchronously. Each bank has four chains. At the top, chain i runs from
-``scan_in[i]`` through the top's own segment and banks 0 to 7 to
-``scan_out[i]``. The chains are first stitched by location after a first
+``scan_in[i]`` through banks 0 to 7 and then the top's own segment to
+``scan_out[i]`` (before release 1.3 the top's segment came first). The chains are first stitched by location after a first
 global placement, and stitched again after the clock tree, leaf by leaf: the
 leaves are taken along a path over the block by the centre of their flops,
 the flops of a leaf follow each other by nearest neighbour, and a chain ends
-only between leaves. A scan link then crosses between clock branches only at
+only between leaves. From release 1.3 a bank chain starts in the leaf nearest
+its ``scan_in`` pin and ends on the flop nearest its ``scan_out`` pin, and a
+top chain ends on the top flop nearest its ``scan_out`` pin, because in the
+functional mode that last link is timed against the port's output budget. A scan link then crosses between clock branches only at
 a leaf boundary (about 250 links in a bank and 160 at the top), and the other
 links have no skew to repair. LVT is the base flavour, SLVT is kept under 35% of cells,
 and RVT can recover leakage.
