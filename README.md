@@ -6,20 +6,22 @@ hosts on a 64 KB shared window held in on-die SRAM, and parks a CAS that finds
 its lock held until the line is handed over. Four request ports feed eight bank
 partitions through a 4x8 crossbar, an 8x4 crossbar returns the responses, and
 an AHB-Lite slave holds the configuration and counters. It is built in ASAP7
-and runs on one clock, `fab_clk`, at 0.9 GHz.
+and runs on one clock, `fab_clk`: the specification asks for 0.9 GHz, and
+release 1.3 is built for a 1.0 GHz speed grade.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
 The picture shows the routed top of release 1.1, the eight banks in two
 columns around the spine, from the layout that `make signoff` built from
 commit 62f0165. Release 1.1 is the release that is signed off, and the
-figures of the targets table below are its own. Release 1.2 is built and
-recorded but not signed off (see below).
+figures of the targets table below are its own. Releases 1.2 and 1.3 (the
+1.0 GHz grade) are built and recorded but not signed off (see below).
 
 ## Releases
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
+| 1.3, 1.0 GHz, not signed off | 8bda614 | 28 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.6 mW; top setup +17.5 ps, hold +7.4 ps; flat setup +19.2 ps, hold +7.9 ps; insertion 395.3 ps; static drop 0.94% top, 0.15% bank; 171,821 cells placed; bank mutants 83.3% and the response budget at bank 7 (open) |
 | 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
 | 1.0 | 109f7ed, released at 2d01150 | 13 | 397.0 x 375.8 um, 149,211 um2 | top setup +36.6 ps, hold +18.3 ps; flat setup +53.6 ps, hold +17.5 ps; insertion 472.9 ps; static drop 0.65% top, 0.22% bank; 215,729 cells placed |
@@ -133,6 +135,95 @@ weaknesses are known and stay open:
 - The port registers and the crossbars have no region: a region for the port
   registers overflowed global routing (run 14), and their pins hold them at
   the south end.
+
+## Release 1.3, a 1.0 GHz speed grade, not signed off
+
+Release 1.3 runs release 1.2's design at a functional period of 1.000 ns (1.0
+GHz, 4.0 G atomics/s), against the specification's 1.111 ns. The function, the
+cycle counts, the port budgets in time, the uncertainty, the insertion cap,
+the drop limits, the SLVT cap, the outlines and pins and the layers stay as
+they are. The trial of release 1.2 at 1.000 ns
+([runs/release_1_3_trial.rst](runs/release_1_3_trial.rst)) found the bank's
+scan outputs, response outputs and adder paths and the top's request and
+response ports short, and the plan derives each class's fix. The changes:
+
+- The bank's port budgets were set once from the trial's flat shares plus 80
+  ps. Its chains begin and end at the pin edge, its setup repair holds
+  `scan_en` at 0, and a swap to SLVT on paths still under the margin stands
+  before hold repair (setup repair alone closed the bank, so it has no SLVT
+  cell). Its core stays at the RTL-freeze size.
+- The top's chains pass the banks first and end on the top flop nearest each
+  `scan_out` pin.
+- The port buffer's head gate opens only on a load, so `reqP_valid` reaches
+  one gate's enable instead of the select of every head bit. It is proved
+  sequentially equal to release 1.2 (`make prove-grade`,
+  [proofs/README.rst](proofs/README.rst)).
+- The clock trunk is kept from repair, the banks' registers are placed at
+  their mean clock arrival, the lead over the banks is derived again from flat
+  hold at 1.000 ns, and the flow times the request inputs from the flat mean.
+- The output registers and the response buffers' counts and read selects are
+  fenced at the south end, beside the pins whose `rspP_ready` they take.
+- The routed top's last setup misses take their SLVT flavour in a scripted
+  ECO stage.
+
+The record is [runs/release_1_3.rst](runs/release_1_3.rst).
+
+Its figures come from `make signoff SIGNOFF_ARGS=--record` run from a clean
+checkout of commit 8bda614 into an empty build folder (run 28 in
+[runs/](runs/README.rst)). It built both levels from the sources to GDS, and
+every own check passed, flat timing included. Sign-off passed every check of
+`amu_bank` but `mutants` (25 of 30 on release 1.2's draw, which the
+unchanged bank RTL keeps) and every check of `amu_top` but `levels`, which
+follows the bank. Both stand in `signoff/pending`, so sign-off gives SIGNOFF
+OPEN for both levels (excerpts in
+[runs/signoff_run28_amu_bank.txt](runs/signoff_run28_amu_bank.txt) and
+[runs/signoff_run28_amu_top.txt](runs/signoff_run28_amu_top.txt)), and release
+1.3 is not signed off. `make release` stopped at the bank. `make handoff`
+wrote every view and report and then failed on the budget table: the response
+link's flat share at bank 7 is 619.4 ps against the bank's 560 ps budget,
+because the response buffers' counts now stand at the south end. That item
+stands in `signoff/pending` too. `make ci` passed on 599cfee from a fresh
+clone with `HOME` unset, in about 24 minutes.
+
+The routed top of run 28 is pictured in
+[runs/images/run28_top_routed.png](runs/images/run28_top_routed.png), and the
+bank in [runs/images/run28_bank_routed.png](runs/images/run28_bank_routed.png).
+
+| Target | Specification | Release 1.3 goal | Measured (run 28) |
+|---|---|---|---|
+| Clock, bank | 0.9 GHz at SS, hold at SS and FF | 1.0 GHz | setup +22.1 ps, hold +9.7 ps (sign-off, extracted) |
+| Clock, top | 0.9 GHz at SS, hold at SS and FF | 1.0 GHz | setup +17.5 ps, hold +7.4 ps (sign-off, banks by their views) |
+| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | 1.0 GHz | setup +19.2 ps, hold +7.9 ps (own flat timing, extracted) |
+| Power on the sign-off workload | none | 199 mW max | 185.6 mW: 21.0 mW a bank, 18.0 mW in the top's own cells, 9.6 mW of it leakage (estimate) |
+| Top cells, synthesized | none | 21,357 max (trial at 1.000 ns plus 5%) | 19,864 |
+| Throughput | 4 atomics per cycle (3.6 G/s) | 4.0 G/s | 4.000 per cycle (bench `test=workload`) |
+| Latency, every bank | at most 12 cycles, equal | the same | 9 cycles for all eight banks (bench `test=latency`) |
+| Clock insertion, flat | 590 ps max | the same | 395.3 ps on the falling edge (331.4 to 395.3 ps, skew 63.9 ps; own check) |
+| SLVT share | 35% of cells max | at each level | 2.7% (bank 0%, top 14.9%; own check) |
+| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | the same | top 0.94%, bank 0.15% |
+| Cells | about 170,000 placed | none | bank 14,301 synthesized, 17,605 placed; top 19,864 synthesized, 30,981 placed; 171,821 placed in all |
+| Bank outline | fixed at RTL freeze | the same | 161.136 x 69.120 um (11,138 um2) |
+| Setup / hold uncertainty | 35 ps / 10 ps | the same | in every constraint file |
+
+Timing through the register files, the power and so the IR drop rest on the
+register file's typical-only view, so those figures are estimates. The top
+holds 4,273 hold buffers, 1,509 of them on paths from the banks: the lead of
+the top's registers came down to keep every bank input within its
+earliest-input budget (21.0 ps early at worst, against 25 ps).
+
+### Open items of release 1.3
+
+- The bank's mutant score, as in release 1.2 (see its open items below).
+- The response link's flat share at bank 7 (619.4 ps against 560 ps), from
+  the south-end fence of the response buffers' counts.
+- At the top, scan links dropped up to 14.2 ps from the open timer's
+  global-route estimate to extraction, beyond their 12 ps margin; the least
+  extracted scan link keeps 13.0 ps.
+- The port registers stand in no region or column: two column layouts cleared
+  the request class at global route but failed the response and AHB classes
+  ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- The proof of the port buffer against release 1.2 holds `scan_en` low and
+  starts in reset, as release 1.2's proofs did.
 
 ## Release 1.2, not signed off
 
@@ -305,13 +396,14 @@ unconstrained endpoint, an illegal macro or an open supply), proves the bank
 netlist equal to its RTL, runs sign-off's early checks on both levels, holds
 the placed bank to its floorplan and scan targets, holds the top's pins to
 the spine, their layers and pitches, runs every own check on its bad
-input, and proves each module that release 1.2 changed equal to its release
-1.1 RTL, each proof also on a bad copy. `make signoff` builds both levels to GDS from a clean
+input, proves each module that release 1.2 changed equal to its release
+1.1 RTL and each module that release 1.3 changed equal to its release 1.2
+RTL, each proof also on a bad copy. `make signoff` builds both levels to GDS from a clean
 checkout, the top on the outline that `TOP_OUTLINE` names (`compact`, the
 default, or `wide`), and runs sign-off and the own checks (`SIGNOFF_ARGS=--record`
 rewrites the figures that later runs are held to); `make release` applies
 sign-off's release bars to that build; `make handoff` collects the hand-off
 views and the budgets, and fails if a file that the integration notes list is
-missing. `make help` lists the other targets. `make model`
+missing or a flat share misses its budget. `make help` lists the other targets. `make model`
 runs the Murphi models, which need the Debian package `rumur` and stay outside
 CI.
