@@ -48,6 +48,14 @@ timing reports, the insertion delay (the SRAM clock pins are sinks of the
 tree), the budgets' flat shares of the response link, and the power of each
 bank.
 
+In release 1.3 the response link's flat share at bank 7 is 619.4 ps, over
+the bank's 560 ps budget, because the response buffers' counts stand at the
+south end beside the output arbiters. The bank's own output paths are short,
+so flat timing still closes with 19.2 ps to spare, but a bank that used its
+whole budget would not fit beside that placement. Every other share is within
+its budget, and no bank input changes earlier than 21.0 ps before the bank's
+mean clock at FF.
+
 How the top's views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -63,11 +71,11 @@ The slow view is checked against flat timing: every request, response and AHB
 port is timed both ways against an ideal clock edge at the port, with no
 outside delay, and ``view_against_flat.rpt`` gives each port group's worst
 requirement both ways and the largest difference at any one port. In release
-1.2 (run 24) the view asks up to 14.3 ps more than flat timing on the request
-inputs (at ``req1_operand[113]``), up to 3.9 ps more elsewhere, and at most
-0.1 ps less, because the timer that writes the view gives multi-input AND-OR
-gates more delay than the static timer that runs flat timing. Release 1.1
-asked up to 22.3 ps more.
+1.3 (run 28) the view asks up to 12.5 ps more than flat timing on the request
+inputs (at ``req1_operand[70]``), up to 11.8 ps more on the AHB outputs, under
+1 ps more elsewhere, and at most 0.1 ps less, because the timer that writes
+the view gives multi-input AND-OR gates more delay than the static timer that
+runs flat timing. Releases 1.2 and 1.1 asked up to 14.3 and 22.3 ps more.
 
 The abstract blocks M1 to M7 over the whole die, with the signal pins on its
 edges, and lists the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins. M8 and M9
@@ -146,9 +154,10 @@ x = 12.8 um and every 40 um after it. The pad centres are listed in
 every M9 strap of its net that it covers. Static IR drop is budgeted at 2.0% in
 the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
 
-On the sign-off workload (four requests a cycle at 1.111 ns) the block draws
-175.0 mW, 19.9 mW in each bank and 15.6 mW in the top's own cells, with a
-static drop of 0.80% in the top and 0.15% in the bank (run 24). These figures
+On the sign-off workload (four requests a cycle, at 1.000 ns) the block draws
+185.6 mW, 21.0 mW in each bank and 18.0 mW in the top's own cells, 9.6 mW of
+it leakage at TT, with a static drop of 0.94% in the top and 0.15% in the
+bank (run 28). These figures
 rest on the register file's typical-only view and are estimates. Each
 register file's read and write clocks are gated by the port's enable, so the
 figure follows the workload's SRAM traffic.
