@@ -60,7 +60,7 @@ ahb_hreadyout          out    1     transfer done
 ahb_hresp              out    1     error response
 scan_en                in     1     scan shift enable, low in functional mode
 scan_in                in     4     scan chain inputs
-scan_out               out   4      scan chain outputs
+scan_out               out    4     scan chain outputs
 =====================  =====  ====  =============================================
 
 A transfer takes place on a request or response port at every rising edge at

@@ -433,3 +433,15 @@ sign-off's record check holds later runs within 2% of it.
      - 17,605 and 9 macros; 30,981 and 8 banks
      - bank 11,138 die; 120,913 die
      - :doc:`release_1_3`
+   * - 28
+     - 8bda614
+     - both
+     - ``make signoff`` from a clean checkout at 1.000 ns: both levels to GDS, every check passed but the bank's ``mutants`` and the top's ``levels`` (SIGNOFF OPEN with the pending list), own checks passed; ``make handoff`` missed the response budget at bank 7
+     - bank +22.1, top +17.5 (sign-off), +19.2 (flat)
+     - 0
+     - bank +9.7, top +7.4 (sign-off), +7.9 (flat)
+     - 73 edges 74 tracks over after repair, free tracks left
+     - 0
+     - 17,605 and 9 macros; 30,981 and 8 banks; 185.6 mW
+     - bank 11,138 die; 121,096 die (386.6 x 313.2 um)
+     - :doc:`release_1_3`, ``signoff_run28_amu_bank.txt``, ``signoff_run28_amu_top.txt``
