@@ -221,6 +221,28 @@ global route at the top                   no overflow          73 edges 74 track
 detailed route DRC, sign-off DRC          0, pass              0, pass
 ========================================  ===================  ===================
 
+The top's placed cells by kind (``scripts/cell_kinds.py`` against the
+synthesized netlist):
+
+========================  ==========  ==========
+Kind                      Run 24      Run 28
+========================  ==========  ==========
+kept from synthesis       19,869      19,542
+clock tree                465         573
+hold repair               2,685       4,273
+setup repair              3,214       3,082
+slew and load repair      2,727       2,446
+long wires                8           0
+port buffers              1,062       1,065
+placed                    30,030      30,981
+========================  ==========  ==========
+
+The top's own power by kind, in mW (sign-off, TT): internal 9.51 (8.12 in run
+24), switching 8.35 (7.40), leakage 0.08 (0.07); clock 3.14 (2.41),
+sequential 6.54 (5.81), combinational 8.26 (7.37). Each bank: internal 7.19 (6.43),
+switching 1.78 (1.51), leakage 1.19 (1.19), and 10.80 mW that sign-off adds
+for the register files in both runs.
+
 Leakage by flavour (sign-off's TT corner): the bank's LVT cells 0.030 mW and
 its nine register files' views 1.160 mW; the top's LVT cells 0.026 mW, RVT
 0.001 mW and SLVT 0.057 mW. Leakage is 9.60 mW of the 185.61 mW in all. The
