@@ -133,13 +133,15 @@ if {[llength $placement_regions] > 0} {
   }
 
   # Put the response side's port registers at the south end: the output registers, and each response
-  # buffer's count and read select, which take rspP_ready through the output arbiter
+  # buffer's read select, which takes rspP_ready through the output arbiter
   # Left free, the output registers stood at the middle of the spine, between the eight response buffers
-  # that feed them, and rspP_ready ran 145 um north to them and on to the counts (run 26).
+  # that feed them, and rspP_ready ran 145 um north to them and on to the counts (run 26). The counts
+  # also take the bank's rsp_valid, so they are left free between the two: fenced here as well, bank 7's
+  # response share grew to 619.4 ps against its 560 ps budget (run 28).
   if {"outputs" in $placement_regions} {
     set members [instances_of {g_output}]
     foreach member [instances_of {g_response}] {
-      if {[regexp {\.(count|read_select)\[} [string map {\\ {}} [$member getName]]]} {
+      if {[regexp {\.read_select\[} [string map {\\ {}} [$member getName]]]} {
         lappend members $member
       }
     }
