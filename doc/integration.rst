@@ -48,13 +48,9 @@ timing reports, the insertion delay (the SRAM clock pins are sinks of the
 tree), the budgets' flat shares of the response link, and the power of each
 bank.
 
-In release 1.3 the response link's flat share at bank 7 is 619.4 ps, over
-the bank's 560 ps budget, because the response buffers' counts stand at the
-south end beside the output arbiters. The bank's own output paths are short,
-so flat timing still closes with 19.2 ps to spare, but a bank that used its
-whole budget would not fit beside that placement. Every other share is within
-its budget, and no bank input changes earlier than 21.0 ps before the bank's
-mean clock at FF.
+In release 1.3 every flat share is within the bank's budgets (run 29): the
+response link takes at most 532.5 ps of its 560 ps, at bank 7, and no bank
+input changes earlier than 19.2 ps before the bank's mean clock at FF.
 
 How the top's views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,9 +67,9 @@ The slow view is checked against flat timing: every request, response and AHB
 port is timed both ways against an ideal clock edge at the port, with no
 outside delay, and ``view_against_flat.rpt`` gives each port group's worst
 requirement both ways and the largest difference at any one port. In release
-1.3 (run 28) the view asks up to 12.5 ps more than flat timing on the request
-inputs (at ``req1_operand[70]``), up to 11.8 ps more on the AHB outputs, under
-1 ps more elsewhere, and at most 0.1 ps less, because the timer that writes
+1.3 (run 29) the view asks up to 12.1 ps more than flat timing on the request
+inputs (at ``req3_operand[108]``), up to 8.3 ps more on the AHB outputs, under
+2 ps more elsewhere, and at most 0.2 ps less, because the timer that writes
 the view gives multi-input AND-OR gates more delay than the static timer that
 runs flat timing. Releases 1.2 and 1.1 asked up to 14.3 and 22.3 ps more.
 
@@ -109,22 +105,22 @@ report of the hand-off and in the README, against the cap of 590 ps.
 Balance your port tiles to the flat mean arrival in the table below. It is the
 mean clock arrival over every register of both levels, the arrival from which
 flat timing counts the port budgets. The port and output registers are clocked
-close to it, 3.8 ps after it on average at SS. The top's own sign-off counts
+close to it, 6.6 ps after it on average at SS. The top's own sign-off counts
 the port budgets from the mean over the top's registers alone, which comes
-19.2 ps earlier. The figures are from run 28:
+15.3 ps earlier. The figures are from run 29:
 
 ==========================================  ==============  ==============
 Clock arrival, rising edge, late (ps)       SS              FF
 ==========================================  ==============  ==============
-flat mean, to balance the tiles to          370.9           236.7
-mean of the top's own registers             351.7           220.4
-port registers (``reqP_`` side)             364.6 to 383.7  223.3 to 243.0
-output registers (``rspP_`` side)           358.5 to 382.3  224.6 to 237.5
+flat mean, to balance the tiles to          372.2           237.9
+mean of the top's own registers             356.9           226.0
+port registers (``reqP_`` side)             369.4 to 389.4  226.2 to 248.9
+output registers (``rspP_`` side)           366.6 to 376.4  235.4 to 241.2
 ==========================================  ==============  ==============
 
-The top's registers lead the banks' by 22.6 ps at SS and 19.2 ps at FF. The
+The top's registers lead the banks' by 18.0 ps at SS and 14.0 ps at FF. The
 lead is set so that the top's link registers change a bank's inputs no
-earlier than 25 ps before the bank's mean clock at FF (21.0 ps in run 28),
+earlier than 25 ps before the bank's mean clock at FF (19.2 ps in run 29),
 which is the bank's earliest-input budget.
 
 The port budgets count from the mean clock arrival at the registers:
@@ -155,9 +151,9 @@ every M9 strap of its net that it covers. Static IR drop is budgeted at 2.0% in
 the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
 
 On the sign-off workload (four requests a cycle, at 1.000 ns) the block draws
-185.6 mW, 21.0 mW in each bank and 18.0 mW in the top's own cells, 9.6 mW of
-it leakage at TT, with a static drop of 0.94% in the top and 0.15% in the
-bank (run 28). These figures
+185.8 mW, 21.0 mW in each bank and 18.1 mW in the top's own cells, 9.6 mW of
+it leakage at TT, with a static drop of 0.96% in the top and 0.15% in the
+bank (run 29). These figures
 rest on the register file's typical-only view and are estimates. Each
 register file's read and write clocks are gated by the port's enable, so the
 figure follows the workload's SRAM traffic.

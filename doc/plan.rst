@@ -214,14 +214,15 @@ the top's hold stage repairs a functional endpoint under 15 ps and a scan link
 under 5 ps, on extracted wires.
 
 The drop was measured again at 1.000 ns, in the open timer at FF, on each
-level's repair-stage layout against its extracted final layout (run 28;
+level's repair-stage layout against its extracted final layout (run 29;
 endpoints estimated under 40 ps). In the bank the worst drop was 3.2 ps on
-scan links and 5.0 ps on functional paths, inside their margins. At the top it was 14.2 ps on scan links, above their 12 ps margin,
-11.2 ps on port inputs and 4.8 ps on functional paths, and the least
-extracted hold was 13.0 ps on scan links, 17.0 ps on port inputs and 40.5 ps
-from the banks. The open timer's global-route estimate is not the flow's own
-(it read -2.7 ps where the repair had left 12 ps), so the top's figures carry
-that difference too. Every margin is kept, and hold at sign-off is the goal.
+scan links and 5.0 ps on functional paths, inside their margins. At the top it
+was 12.7 ps on scan links, just above their 12 ps margin, 9.4 ps on port
+inputs and 3.7 ps on functional paths, and the least extracted hold was 15.3
+ps on scan links, 20.1 ps on port inputs and 29.6 ps from the banks. The open
+timer's global-route estimate is not the flow's own, so the top's figures
+carry that difference too. Every margin is kept, and hold at sign-off is the
+goal.
 
 Each bank link has registers at both ends. The bank registers every input at
 its pin and drives every output from a register, and the top's link registers
@@ -378,8 +379,10 @@ setup repair at 1.000 ns works on these paths for the first time.
 
 Top response ports. ``rspP_ready`` reaches the count and select registers of
 all eight response buffers through the output arbiter. Those registers
-capture a port, so they are port registers too, and the clock stage treats
-them as it treats the port and output registers.
+capture a port, so they are port registers too. In the layout the output
+registers and the read selects are fenced at the south end beside the pins,
+and the counts, which also take the bank's ``rsp_valid``, are left free to
+stand between the two (runs 27a to 29).
 
 Flat timing counts the port budgets from the flat mean arrival, 17.4 ps after
 the top's own in the trial, so the top's port classes read about 19 ps worse
@@ -665,8 +668,8 @@ synthesis gives 20,094. The goal was at most 21,000.
 At 1.000 ns the power goal is at most 199 mW. Of release 1.2's 175.0 mW,
 86.4 mW is what sign-off adds for the register files and 9.6 mW is leakage,
 neither of which changes with the clock, and 79.0 mW scales with it to 87.8
-mW, so 183.8 mW, plus 8% for the flavour mix and the added repair. Run 28
-draws 185.6 mW, and its leakage (9.6 mW at TT) is recorded by level and
+mW, so 183.8 mW, plus 8% for the flavour mix and the added repair. Run 29
+draws 185.8 mW, and its leakage (9.6 mW at TT) is recorded by level and
 flavour. The synthesis at 1.000 ns gave 20,340 top cells before the head gate
 changed and 19,864 after it, and the goal is the former plus 5%, 21,357
 cells.

@@ -436,7 +436,7 @@ sign-off's record check holds later runs within 2% of it.
    * - 28
      - 8bda614
      - both
-     - ``make signoff`` from a clean checkout at 1.000 ns: both levels to GDS, every check passed but the bank's ``mutants`` and the top's ``levels`` (SIGNOFF OPEN with the pending list), own checks passed; ``make handoff`` missed the response budget at bank 7
+     - ``make signoff`` from a clean checkout at 1.000 ns: both levels to GDS, SIGNOFF OPEN at both levels (bank ``mutants``, top ``levels``), own checks passed; ``make handoff`` missed the response budget at bank 7 (619.4 of 560 ps)
      - bank +22.1, top +17.5 (sign-off), +19.2 (flat)
      - 0
      - bank +9.7, top +7.4 (sign-off), +7.9 (flat)
@@ -444,4 +444,28 @@ sign-off's record check holds later runs within 2% of it.
      - 0
      - 17,605 and 9 macros; 30,981 and 8 banks; 185.6 mW
      - bank 11,138 die; 121,096 die (386.6 x 313.2 um)
-     - :doc:`release_1_3`, ``signoff_run28_amu_bank.txt``, ``signoff_run28_amu_top.txt``
+     - :doc:`release_1_3`
+   * - 29a
+     - 5eb5c3f
+     - amu_top
+     - routed, flat timing (working build), counts left free
+     - flat +17.2
+     - 0
+     - flat +10.0; earliest bank input -19.2 ps
+     - 63 edges 64 tracks over after repair, free tracks left
+     - 0
+     - 31,577 and 8 banks
+     - 121,096 die
+     - :doc:`release_1_3`
+   * - 29
+     - 5eb5c3f
+     - both
+     - ``make signoff`` from a clean checkout at 1.000 ns: both levels to GDS, every check passed but the bank's ``mutants`` and the top's ``levels`` (SIGNOFF OPEN with the pending list), own checks passed; ``make handoff`` passed, ``make release`` stopped at the bank
+     - bank +22.1, top +27.9 (sign-off), +17.2 (flat)
+     - 0
+     - bank +9.7, top +9.5 (sign-off), +10.0 (flat)
+     - 63 edges 64 tracks over after repair, free tracks left
+     - 0
+     - 17,605 and 9 macros; 31,577 and 8 banks; 185.8 mW
+     - bank 11,138 die; 121,096 die (386.6 x 313.2 um)
+     - :doc:`release_1_3`, ``signoff_run29_amu_bank.txt``, ``signoff_run29_amu_top.txt``

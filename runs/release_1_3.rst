@@ -39,7 +39,7 @@ Hold, estimate against extraction
 open timer, on the repair stage's layout as the repair saw it (placement
 estimates in the bank, global routes at the top) and on the final layout
 with its extracted parasitics. ``scripts/hold_groups.py --slacks`` groups
-them. On run 28's layouts, over the endpoints estimated under 40 ps:
+them. On run 29's layouts, over the endpoints estimated under 40 ps:
 
 ======  ================================  ===========  =========  ==========  ===========
 Level   Group                             Hold         Endpoints  Worst       Least
@@ -49,18 +49,18 @@ bank    scan links                        291          210        -3.2        10
 bank    inputs from the bank's ports      397          186        -0.4        31.9 ps
 bank    paths into macro pins             107          44         none        32.7 ps
 bank    functional paths inside the bank  255          232        -5.0        21.0 ps
-top     scan links                        302          243        -14.2       13.0 ps
-top     bank to top                       1,509        512        none        40.5 ps
-top     port inputs                       2,312        875        -11.2       17.0 ps
-top     functional paths inside the top   134          6          -4.8        24.9 ps
+top     scan links                        305          270        -12.7       15.3 ps
+top     bank to top                       1,461        217        -0.6        29.6 ps
+top     port inputs                       2,858        698        -9.4        20.1 ps
+top     functional paths inside the top   196          11         -3.7        19.8 ps
 ======  ================================  ===========  =========  ==========  ===========
 
 Every bank group stays inside its margin (8 ps on scan links, 20 ps on
-functional paths). At the top, scan links dropped up to 14.2 ps, beyond their
-12 ps margin, but the least extracted scan link keeps 13.0 ps; the open
-timer's global-route estimate is not the flow's own (it read -2.7 ps on a
-scan link where the repair had left 12 ps), so the top's drops carry that
-difference too. The margins stay as they are.
+functional paths). At the top, scan links dropped up to 12.7 ps, just beyond
+their 12 ps margin, but the least extracted scan link keeps 15.3 ps. The open
+timer's global-route estimate is not the flow's own, so the top's drops carry
+that difference too (on run 28a's top it read -2.7 ps on a scan link where the
+repair had left 12 ps). The margins stay as they are.
 
 The top
 -------
@@ -168,56 +168,57 @@ buffer steps of about 17 ps and had stopped at 25.8 ps on its estimate, which
 targets of 18 and 16 ps still accepted, so both runs repeated run 27a. A
 target of 14 ps takes the step.
 
-Run 28: the release build
--------------------------
+Runs 28 and 29: the release build
+---------------------------------
 
-Run 28 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-8bda614 into an empty build folder. It built both levels from the sources to
-GDS; its layouts are identical to the working build of run 28a. Sign-off gave
-SIGNOFF OPEN for the bank (26 passed, open on ``mutants``, 25 of 30 on release
-1.2's unchanged draw) and for the top (27 passed, open on ``levels``, which
-follows the bank), with both items in ``signoff/pending``. Every own check
-passed: scan shift through every chain of both levels, the four-state reset,
-the targets, flat timing and the insertion delay. Excerpts are in
-``signoff_run28_amu_bank.txt`` and ``signoff_run28_amu_top.txt``.
+Run 28 was ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+8bda614 into an empty build folder, with layouts identical to run 28a.
+Sign-off gave SIGNOFF OPEN at both levels and every own check passed, but
+``make handoff`` failed on the budget table: the response link's flat share at
+bank 7 was 619.4 ps against the bank's 560 ps budget. Run 27a had fenced the
+response buffers' counts at the south end, about 300 um from bank 7's response
+pins, and the counts take the bank's ``rsp_valid`` as well as ``rspP_ready``.
+The bank's budgets were set once from the trial, so the top's layout had to
+give way: run 29a left the counts free between the two and fenced only the
+read selects beside the output registers. The share fell to 532.5 ps, with
+flat setup at +17.2 ps, flat hold at +10.0 ps and the earliest bank input 19.2
+ps before the banks' mean clock.
 
-``make release`` then stopped at the bank, whose release bars allow nothing
-open. ``make handoff`` wrote every view and report and then failed on the
-budget table: the response link's flat share at bank 7 is 619.4 ps against
-the bank's 560 ps budget. Run 27a fenced the response buffers' counts at the
-south end to close the response ports, which puts them about 300 um from bank
-7's response pins; flat timing passes on those paths. The bank's budgets were
-set once from the trial, so the miss stands open in ``signoff/pending``. The
-hand-off target ran from a Makefile that writes every view before the budget
-table fails it (a change after 8bda614 that touches no build step).
+Run 29 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+5eb5c3f into an empty build folder, with layouts identical to run 29a. It
+built both levels from the sources to GDS. Sign-off gave SIGNOFF OPEN for the
+bank (26 passed, open on ``mutants``, 25 of 30 on release 1.2's unchanged
+draw) and for the top (27 passed, open on ``levels``, which follows the bank),
+with both items in ``signoff/pending``. Every own check passed: scan shift
+through every chain of both levels, the four-state reset, the targets, flat
+timing and the insertion delay. ``make handoff`` then passed, every flat share
+within its budget, and ``make release`` stopped at the bank, whose release
+bars allow nothing open. Excerpts are in ``signoff_run29_amu_bank.txt`` and
+``signoff_run29_amu_top.txt``.
 
 No class of the trial fails at 1.000 ns at either level or flat. Against run
 24 (release 1.2, 1.111 ns):
 
 ========================================  ===================  ===================
-Figure                                    Run 24 (1.111 ns)    Run 28 (1.000 ns)
+Figure                                    Run 24 (1.111 ns)    Run 29 (1.000 ns)
 ========================================  ===================  ===================
 bank setup, func / shift (sign-off, SS)   +39.4 / +8,928 ps    +22.1 / +9,022 ps
 bank hold (sign-off, FF)                  +10.7 ps             +9.7 ps
-top setup, func / shift (SS)              +55.9 / +490.6 ps    +17.5 / +524.3 ps
-top hold (FF)                             +10.1 ps             +7.4 ps
-flat setup (SS) / hold (FF)               +36.8 / +10.7 ps     +19.2 / +7.9 ps
-power on the sign-off workload            174.98 mW            185.61 mW
-bank power / top's own cells              19.92 / 15.59 mW     20.96 / 17.95 mW
-leakage (TT): bank, top's own cells       1.188, 0.066 mW      1.190, 0.084 mW
-internal / switching, top's own cells     8.12 / 7.40 mW       9.51 / 8.35 mW
+top setup, func / shift (SS)              +55.9 / +490.6 ps    +27.9 / +524.3 ps
+top hold (FF)                             +10.1 ps             +9.5 ps
+flat setup (SS) / hold (FF)               +36.8 / +10.7 ps     +17.2 / +10.0 ps
+power on the sign-off workload            174.98 mW            185.78 mW
+bank power / top's own cells              19.92 / 15.59 mW     20.96 / 18.11 mW
+leakage (TT): bank, top's own cells       1.188, 0.066 mW      1.190, 0.081 mW
 synthesized cells: bank / top             14,128 / 20,094      14,301 / 19,864
-placed cells: bank / top / all            16,908 / 30,030 /    17,605 / 30,981 /
-                                          165,294              171,821
-SLVT share: all / bank / top              1.7% / 0% / 9.3%     2.7% / 0% / 14.9%
-hold buffers: bank / top                  922 / 2,685          1,053 / 4,273
-top hold buffers, bank to top             698                  1,509
-insertion (flat, falling edge)            391.9 ps             395.3 ps
-static drop: top / bank                   0.80% / 0.15%        0.94% / 0.15%
-port skew at the top (sign-off, SS)       14.4 ps              31.2 ps
-global route at the top                   no overflow          73 edges 74 tracks
-                                                               over, with free
-                                                               tracks
+placed cells: bank / top / all            16,908 / 30,030 /    17,605 / 31,577 /
+                                          165,294              172,417
+SLVT share: all / bank / top              1.7% / 0% / 9.3%     2.4% / 0% / 13.1%
+hold buffers: bank / top                  922 / 2,685          1,053 / 4,857
+top hold buffers, bank to top             698                  1,461
+insertion (flat, falling edge)            391.9 ps             398.3 ps
+static drop: top / bank                   0.80% / 0.15%        0.96% / 0.15%
+port skew at the top (sign-off, SS)       14.4 ps              31.3 ps
 detailed route DRC, sign-off DRC          0, pass              0, pass
 ========================================  ===================  ===================
 
@@ -225,34 +226,37 @@ The top's placed cells by kind (``scripts/cell_kinds.py`` against the
 synthesized netlist):
 
 ========================  ==========  ==========
-Kind                      Run 24      Run 28
+Kind                      Run 24      Run 29
 ========================  ==========  ==========
-kept from synthesis       19,869      19,542
-clock tree                465         573
-hold repair               2,685       4,273
-setup repair              3,214       3,082
-slew and load repair      2,727       2,446
+kept from synthesis       19,869      19,418
+clock tree                465         662
+hold repair               2,685       4,857
+setup repair              3,214       3,405
+slew and load repair      2,727       2,170
 long wires                8           0
 port buffers              1,062       1,065
-placed                    30,030      30,981
+placed                    30,030      31,577
 ========================  ==========  ==========
 
-The top's own power by kind, in mW (sign-off, TT): internal 9.51 (8.12 in run
-24), switching 8.35 (7.40), leakage 0.08 (0.07); clock 3.14 (2.41),
-sequential 6.54 (5.81), combinational 8.26 (7.37). Each bank: internal 7.19 (6.43),
-switching 1.78 (1.51), leakage 1.19 (1.19), and 10.80 mW that sign-off adds
-for the register files in both runs.
+The top's own power by kind, in mW (sign-off, TT): internal 9.72 (8.12 in run
+24), switching 8.31 (7.40), leakage 0.08 (0.07); clock 3.27 (2.41),
+sequential 6.52 (5.81), combinational 8.32 (7.37). Each bank: internal 7.19
+(6.43), switching 1.78 (1.51), leakage 1.19 (1.19), and 10.80 mW that
+sign-off adds for the register files in both runs.
 
 Leakage by flavour (sign-off's TT corner): the bank's LVT cells 0.030 mW and
 its nine register files' views 1.160 mW; the top's LVT cells 0.026 mW, RVT
-0.001 mW and SLVT 0.057 mW. Leakage is 9.60 mW of the 185.61 mW in all. The
+0.001 mW and SLVT 0.054 mW. Leakage is 9.60 mW of the 185.78 mW in all. The
 figures that rest on the register file's typical-only view are estimates.
 
-The top's hold buffers by group are in the table above: 1,509 on paths from
-the banks, because the lead had to come down to keep the bank inputs within
-their earliest-input budget (see the plan), and 2,312 on the request bits'
-own branches behind their port buffers, for the port registers clocked at
-the flat mean.
+The top's hold buffers by group: 305 on scan links, 1,461 on paths from the
+banks, because the lead had to come down to keep the bank inputs within their
+earliest-input budget (see the plan), 2,858 on the request bits' own branches
+behind their port buffers, for the port registers clocked near the flat mean,
+37 on ``scan_en`` and 196 on functional paths inside the top. After the
+repair at global route, 63 gcell edges of run 29's top stood 64 tracks over
+the adjusted capacity, all with free tracks left, and detailed routing ended
+with no violation.
 
 The south end
 -------------
@@ -288,8 +292,9 @@ the response and AHB classes, so no outline uses them. Run 25g instead freed the
 What was not run
 ----------------
 
-Flat hold was read in runs 25b, 25e, 25i, 27a, 28a and 28 only. Sign-off was
-run on the working builds for the bank's timing and ``sdc`` checks and the
-top's function checks and mutants, and on runs 26 (stopped in the top's
-sign-off once run 28 was under way) and 28 in full. The drops at the top were
-read in the open timer, not in the flow's own.
+Flat hold was read in runs 25b, 25e, 25i, 27a, 28a, 28, 29a and 29 only.
+Sign-off was run on the working builds for the bank's timing and ``sdc``
+checks and the top's function checks and mutants, on run 26 until it was
+stopped in the top's sign-off once run 28 was under way, and on runs 28 and 29
+in full. The drops at the top were read in the open timer, not in the flow's
+own.

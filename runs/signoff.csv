@@ -21,17 +21,17 @@ amu_top,bench_cycles,6344
 amu_top,bench_latency_max_cycles,9
 amu_top,bench_latency_min_cycles,9
 amu_top,bench_random_atomics_per_cycle,3.281
-amu_top,cell_area_um2,4834.6
+amu_top,cell_area_um2,4893.43
 amu_top,core_area_um2,18214
 amu_top,die_area_um2,121096
 amu_top,excepted_endpoints,4
 amu_top,exceptions,4
-amu_top,hold_slack_ns,0.007423
+amu_top,hold_slack_ns,0.009507
 amu_top,latency_spread_cycles,0
 amu_top,max_delays_ns,0.555
 amu_top,period_ns,1
-amu_top,power_mw,185.612
-amu_top,setup_slack_ns,0.017521
+amu_top,power_mw,185.78
+amu_top,setup_slack_ns,0.027925
 amu_top,synth_cells,19864
 amu_top,timed_endpoints,32080
-amu_top,wire_length_um,515084
+amu_top,wire_length_um,511113

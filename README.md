@@ -21,7 +21,7 @@ figures of the targets table below are its own. Releases 1.2 and 1.3 (the
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
-| 1.3, 1.0 GHz, not signed off | 8bda614 | 28 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.6 mW; top setup +17.5 ps, hold +7.4 ps; flat setup +19.2 ps, hold +7.9 ps; insertion 395.3 ps; static drop 0.94% top, 0.15% bank; 171,821 cells placed; bank mutants 83.3% and the response budget at bank 7 (open) |
+| 1.3, 1.0 GHz, not signed off | 5eb5c3f | 29 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.8 mW; top setup +27.9 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; static drop 0.96% top, 0.15% bank; 172,417 cells placed; bank mutants 83.3% (open) |
 | 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
 | 1.0 | 109f7ed, released at 2d01150 | 13 | 397.0 x 375.8 um, 149,211 um2 | top setup +36.6 ps, hold +18.3 ps; flat setup +53.6 ps, hold +17.5 ps; insertion 472.9 ps; static drop 0.65% top, 0.22% bank; 215,729 cells placed |
@@ -161,64 +161,64 @@ response ports short, and the plan derives each class's fix. The changes:
 - The clock trunk is kept from repair, the banks' registers are placed at
   their mean clock arrival, the lead over the banks is derived again from flat
   hold at 1.000 ns, and the flow times the request inputs from the flat mean.
-- The output registers and the response buffers' counts and read selects are
-  fenced at the south end, beside the pins whose `rspP_ready` they take.
+- The output registers and the response buffers' read selects are fenced at
+  the south end, beside the pins whose `rspP_ready` they take, and the
+  counts, which take `rspP_ready` and the bank's `rsp_valid`, stand between.
 - The routed top's last setup misses take their SLVT flavour in a scripted
   ECO stage.
 
 The record is [runs/release_1_3.rst](runs/release_1_3.rst).
 
 Its figures come from `make signoff SIGNOFF_ARGS=--record` run from a clean
-checkout of commit 8bda614 into an empty build folder (run 28 in
+checkout of commit 5eb5c3f into an empty build folder (run 29 in
 [runs/](runs/README.rst)). It built both levels from the sources to GDS, and
 every own check passed, flat timing included. Sign-off passed every check of
 `amu_bank` but `mutants` (25 of 30 on release 1.2's draw, which the
 unchanged bank RTL keeps) and every check of `amu_top` but `levels`, which
 follows the bank. Both stand in `signoff/pending`, so sign-off gives SIGNOFF
 OPEN for both levels (excerpts in
-[runs/signoff_run28_amu_bank.txt](runs/signoff_run28_amu_bank.txt) and
-[runs/signoff_run28_amu_top.txt](runs/signoff_run28_amu_top.txt)), and release
-1.3 is not signed off. `make release` stopped at the bank. `make handoff`
-wrote every view and report and then failed on the budget table: the response
-link's flat share at bank 7 is 619.4 ps against the bank's 560 ps budget,
-because the response buffers' counts now stand at the south end. That item
-stands in `signoff/pending` too. `make ci` passed on 599cfee from a fresh
-clone with `HOME` unset, in about 24 minutes.
+[runs/signoff_run29_amu_bank.txt](runs/signoff_run29_amu_bank.txt) and
+[runs/signoff_run29_amu_top.txt](runs/signoff_run29_amu_top.txt)), and release
+1.3 is not signed off. `make handoff` on the same build passed, with every
+flat share within the bank's budgets (the response link at 532.5 of 560 ps,
+the earliest request input 19.2 ps before the bank's mean clock against 25
+ps), and `make release` stopped at the bank. The clean run before it (run 28)
+had missed the response budget at bank 7 and is recorded too. `make ci` passed
+on 261f043 from a fresh clone with `HOME` unset, in about 20 minutes; later
+commits change only the top's placement fences and the records.
 
-The routed top of run 28 is pictured in
-[runs/images/run28_top_routed.png](runs/images/run28_top_routed.png), and the
-bank in [runs/images/run28_bank_routed.png](runs/images/run28_bank_routed.png).
+The routed top of run 29 is pictured in
+[runs/images/run29_top_routed.png](runs/images/run29_top_routed.png), and the
+bank in [runs/images/run29_bank_routed.png](runs/images/run29_bank_routed.png).
 
-| Target | Specification | Release 1.3 goal | Measured (run 28) |
+| Target | Specification | Release 1.3 goal | Measured (run 29) |
 |---|---|---|---|
 | Clock, bank | 0.9 GHz at SS, hold at SS and FF | 1.0 GHz | setup +22.1 ps, hold +9.7 ps (sign-off, extracted) |
-| Clock, top | 0.9 GHz at SS, hold at SS and FF | 1.0 GHz | setup +17.5 ps, hold +7.4 ps (sign-off, banks by their views) |
-| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | 1.0 GHz | setup +19.2 ps, hold +7.9 ps (own flat timing, extracted) |
-| Power on the sign-off workload | none | 199 mW max | 185.6 mW: 21.0 mW a bank, 18.0 mW in the top's own cells, 9.6 mW of it leakage (estimate) |
+| Clock, top | 0.9 GHz at SS, hold at SS and FF | 1.0 GHz | setup +27.9 ps, hold +9.5 ps (sign-off, banks by their views) |
+| Clock, flat across both levels | 0.9 GHz at SS, hold at FF | 1.0 GHz | setup +17.2 ps, hold +10.0 ps (own flat timing, extracted) |
+| Power on the sign-off workload | none | 199 mW max | 185.8 mW: 21.0 mW a bank, 18.1 mW in the top's own cells, 9.6 mW of it leakage (estimate) |
 | Top cells, synthesized | none | 21,357 max (trial at 1.000 ns plus 5%) | 19,864 |
 | Throughput | 4 atomics per cycle (3.6 G/s) | 4.0 G/s | 4.000 per cycle (bench `test=workload`) |
 | Latency, every bank | at most 12 cycles, equal | the same | 9 cycles for all eight banks (bench `test=latency`) |
-| Clock insertion, flat | 590 ps max | the same | 395.3 ps on the falling edge (331.4 to 395.3 ps, skew 63.9 ps; own check) |
-| SLVT share | 35% of cells max | at each level | 2.7% (bank 0%, top 14.9%; own check) |
-| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | the same | top 0.94%, bank 0.15% |
-| Cells | about 170,000 placed | none | bank 14,301 synthesized, 17,605 placed; top 19,864 synthesized, 30,981 placed; 171,821 placed in all |
+| Clock insertion, flat | 590 ps max | the same | 398.3 ps on the falling edge (332.9 to 398.3 ps, skew 65.4 ps; own check) |
+| SLVT share | 35% of cells max | at each level | 2.4% (bank 0%, top 13.1%; own check) |
+| Static IR drop | 3% flat, shared 2.0% top and 1.0% bank | the same | top 0.96%, bank 0.15% |
+| Cells | about 170,000 placed | none | bank 14,301 synthesized, 17,605 placed; top 19,864 synthesized, 31,577 placed; 172,417 placed in all |
 | Bank outline | fixed at RTL freeze | the same | 161.136 x 69.120 um (11,138 um2) |
 | Setup / hold uncertainty | 35 ps / 10 ps | the same | in every constraint file |
 
 Timing through the register files, the power and so the IR drop rest on the
 register file's typical-only view, so those figures are estimates. The top
-holds 4,273 hold buffers, 1,509 of them on paths from the banks: the lead of
+holds 4,857 hold buffers, 1,461 of them on paths from the banks: the lead of
 the top's registers came down to keep every bank input within its
-earliest-input budget (21.0 ps early at worst, against 25 ps).
+earliest-input budget.
 
 ### Open items of release 1.3
 
 - The bank's mutant score, as in release 1.2 (see its open items below).
-- The response link's flat share at bank 7 (619.4 ps against 560 ps), from
-  the south-end fence of the response buffers' counts.
-- At the top, scan links dropped up to 14.2 ps from the open timer's
-  global-route estimate to extraction, beyond their 12 ps margin; the least
-  extracted scan link keeps 13.0 ps.
+- At the top, scan links dropped up to 12.7 ps from the open timer's
+  global-route estimate to extraction, just beyond their 12 ps margin; the
+  least extracted scan link keeps 15.3 ps.
 - The port registers stand in no region or column: two column layouts cleared
   the request class at global route but failed the response and AHB classes
   ([runs/release_1_3.rst](runs/release_1_3.rst)).
