@@ -194,7 +194,9 @@ through every chain of both levels, the four-state reset, the targets, flat
 timing and the insertion delay. ``make handoff`` then passed, every flat share
 within its budget, and ``make release`` stopped at the bank, whose release
 bars allow nothing open. Excerpts are in ``signoff_run29_amu_bank.txt`` and
-``signoff_run29_amu_top.txt``.
+``signoff_run29_amu_top.txt``. In run 29 the bank's SLVT swap found no
+endpoint under its margin, and the top's routed ECO swapped 159 cells on the
+40 endpoints under 15 ps.
 
 No class of the trial fails at 1.000 ns at either level or flat. Against run
 24 (release 1.2, 1.111 ns):
