@@ -184,8 +184,7 @@ flat share within the bank's budgets (the response link at 532.5 of 560 ps,
 the earliest request input 19.2 ps before the bank's mean clock against 25
 ps), and `make release` stopped at the bank. The clean run before it (run 28)
 had missed the response budget at bank 7 and is recorded too. `make ci` passed
-on 261f043 from a fresh clone with `HOME` unset, in about 20 minutes; later
-commits change only the top's placement fences and the records.
+on 01bceee from a fresh clone with `HOME` unset, in about 21 minutes.
 
 The routed top of run 29 is pictured in
 [runs/images/run29_top_routed.png](runs/images/run29_top_routed.png), and the
