@@ -136,9 +136,46 @@ A lock entry holds the held bit, the owner (4 bits), the waiter mask (16), the
 hand-off count (7), the lock word's half index (3) and its size (1), which is
 exactly 32 bits.
 
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+31       held
+30:27    owner host
+26:11    waiter mask, bit h for host h
+10:4     hand-off count
+3:1      lock word position, word (3:2) and half (1)
+0        lock word size, 1 for 64 bits
+=======  ==========================================================
+
+Only the operation in B3 writes an entry, and only when it takes the line,
+parks or releases it. The write enables the line's 32 bits of the row (63:32
+for an odd line) and leaves the other line's entry as it was.
+
+==========================  ===================================================
+Operation                   Entry written
+==========================  ===================================================
+take                        held, the host as owner, hand-off count 0, the
+                            target word's position and size
+park                        the entry as read, with the parking host's waiter
+                            bit set
+release with a waiter       the oldest waiter as owner and its waiter bit
+                            cleared, hand-off count plus 1 (at most 127)
+release without a waiter    all 0
+==========================  ===================================================
+
+In every write the waiter mask holds exactly the hosts whose CAS is parked on
+the line after the operation. A CAS whose time-out is decided at the same edge
+still counts, because its entry is freed at that edge. Between writes the mask
+goes stale after a time-out. A decision is made in B3, and its response is
+presented at the ports three or more cycles later (edges 5 and 8 of the top
+pipeline).
+
 The macros have no reset and scan shift writes them at random, so while reset
 is asserted each bank writes zero to all 128 rows of its nine macros, one row
-a cycle. The minimum reset of 160 cycles covers the two synchronizer stages,
+a cycle, with all 64 bits enabled. Reset reaches a bank's memories through the
+two synchronizer stages, the top's bank reset register and the bank's own, so
+the sweep writes at every edge from the fifth after ``fab_rst_n`` falls to the
+fourth after it rises, and the pipeline writes no row in that time. The minimum reset of 160 cycles covers the two synchronizer stages,
 the reset registers on the way to the banks and the 128-row sweep, with 28
 cycles to spare.
 
@@ -428,7 +465,8 @@ one, at 454.4 ps.
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``amu_clock_gate``) gate the wide
 enabled registers of each bank, each register file's read and write clocks,
 and at the top each port buffer's head and tail, each response buffer entry
-and each bank's link registers. Every gate of registers that have a reset has
+and each bank's link registers. A gate passes or stops whole pulses, so every
+rising edge at a register file's clock pin is a rising edge of ``fab_clk``. Every gate of registers that have a reset has
 reset in its enable, so they are reset too. The response buffer entries have
 no reset, and their gates open only for a write, as their enable did before.
 The tail's gate takes registered state only (a free tail behind a valid

@@ -119,6 +119,80 @@ diff -ruN a/rtl/top/amu_ahb_slave.sv b/rtl/top/amu_ahb_slave.sv
  
    // Word addresses
    localparam logic [9:0] ADDR_ID = 10'h000;
+diff -ruN a/sim/amu_regfile_monitor.sv b/sim/amu_regfile_monitor.sv
+--- a/sim/amu_regfile_monitor.sv
++++ b/sim/amu_regfile_monitor.sv
+@@ -0,0 +1,29 @@
++// Register file monitor
++
++package amu_regfile_monitor;
++
++  typedef struct {
++    int        macro;
++    bit [6:0]  row;
++    bit [63:0] data;
++    bit [63:0] mask;
++  } regfile_write;
++
++  // Time of the fabric clock's latest rising edge, set by the testbench just before the edge
++  realtime clock_rise = -1.0;
++
++  // Models enrolled at time 0, and what they saw
++  string        paths [$];
++  bit           watched [$];
++  longint       clock_edges [$];
++  regfile_write writes [$];
++  string        faults [$];
++
++  function automatic int enrol(string path);
++    paths.push_back(path);
++    watched.push_back(1'b0);
++    clock_edges.push_back(0);
++    return paths.size() - 1;
++  endfunction
++
++endpackage
+diff -ruN a/sim/fakeregfile_128x64.sv b/sim/fakeregfile_128x64.sv
+--- a/sim/fakeregfile_128x64.sv
++++ b/sim/fakeregfile_128x64.sv
+@@ -13,6 +13,9 @@
+ );
+ 
+   logic [63:0] rows [128];
++  int          macro;
++
++  initial macro = amu_regfile_monitor::enrol($sformatf("%m"));
+ 
+   // Write masked bits
+   always_ff @(posedge wclk) begin
+@@ -37,4 +40,27 @@
+     end
+   end
+ 
++  // Check every clock edge against the fabric clock
++  // A gated clock can start high at time 0, before any edge of the fabric clock, so that instant is not judged.
++  function automatic void check_clock(string pin);
++    if ($realtime == 0.0) return;
++    amu_regfile_monitor::clock_edges[macro]++;
++    if ($realtime != amu_regfile_monitor::clock_rise) begin
++      amu_regfile_monitor::faults.push_back($sformatf("%s: %s clock rose at %0.3f ns, the fabric clock last rose at %0.3f ns",
++                                                      amu_regfile_monitor::paths[macro], pin, $realtime,
++                                                      amu_regfile_monitor::clock_rise));
++    end
++  endfunction
++
++  always @(posedge rclk) check_clock("read");
++
++  always @(posedge wclk) check_clock("write");
++
++  // Publish writes to a watched macro
++  always @(posedge wclk) begin
++    if ($realtime > 0.0 && wen_in === 1'b1 && amu_regfile_monitor::watched[macro]) begin
++      amu_regfile_monitor::writes.push_back('{macro, waddr_in, wdata_in, wmask_in});
++    end
++  end
++
+ endmodule
 diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
 --- a/tb/amu_ref_pkg.sv
 +++ b/tb/amu_ref_pkg.sv
@@ -131,7 +205,17 @@ diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
  
    // One request and, once seen, its response
    class amu_txn;
-@@ -168,6 +168,7 @@
+@@ -154,6 +154,9 @@
+     int handoffs [LINES];
+     amu_txn waiters [8][$];
+     amu_txn expected_handoff [8];
++    bit [31:0] lock_writes [LINES][$];
++    longint lock_write_responses [LINES][$];
++    int written_lines [$];
+     amu_setting control;
+     amu_setting host_enable;
+     amu_setting aging_threshold;
+@@ -168,6 +171,7 @@
      int park_count;
      int release_count;
      int acquire_count;
@@ -139,7 +223,50 @@ diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
  
      function new();
        control = new();
-@@ -309,8 +310,8 @@
+@@ -187,7 +191,10 @@
+         lock_half[i] = 0;
+         lock_size[i] = 0;
+         handoffs[i] = 0;
++        lock_writes[i].delete();
++        lock_write_responses[i].delete();
+       end
++      written_lines.delete();
+       for (int b = 0; b < 8; b++) begin
+         waiters[b].delete();
+         expected_handoff[b] = null;
+@@ -269,6 +276,31 @@
+       return 0;
+     endfunction
+ 
++    // Hosts with a CAS parked on the line
++    function bit [15:0] waiter_mask(int bank, int line);
++      bit [15:0] mask = 0;
++      for (int i = 0; i < waiters[bank].size(); i++)
++        if (waiters[bank][i].line() == line) mask[waiters[bank][i].host] = 1;
++      return mask;
++    endfunction
++
++    // Lock-table entry that an operation on the line writes, after the model has applied it
++    // The cycle at which the writing operation's response was presented goes with it, -1 for a park.
++    function void expect_lock_write(int bank, int line, longint presented);
++      bit [31:0] entry = 0;
++      if (held[line]) begin
++        entry[31] = 1;
++        entry[30:27] = owner[line];
++        entry[26:11] = waiter_mask(bank, line);
++        entry[10:4] = 7'(handoffs[line]);
++        entry[3:1] = {lock_word[line], lock_half[line]};
++        entry[0] = lock_size[line];
++      end
++      lock_writes[line].push_back(entry);
++      lock_write_responses[line].push_back(presented);
++      written_lines.push_back(line);
++    endfunction
++
+     // Whether the enables let the request through: bit 0 possible, bit 1 possible refusal
+     function bit [1:0] enable_outcomes(amu_txn t, longint latest);
+       bit [31:0] windows[$];
+@@ -309,8 +341,8 @@
          else limit_shut = 1;
        result[0] = owner[l] != t.host && !has_parked(b, l, t.host) &&
                    waiters[b].size() < WAIT_ENTRIES && timeout_on && limit_open;
@@ -150,7 +277,7 @@ diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
        return result;
      endfunction
  
-@@ -361,7 +362,23 @@
+@@ -361,7 +393,23 @@
  
        old = read_word(t);
  
@@ -175,10 +302,243 @@ diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
        if (t.is_acquire() && on_lock_word(t)) begin
          parks = park_outcomes(t, now, pending, tmin, tmax);
          if (status != 2) begin
+@@ -419,6 +467,7 @@
+           held[l] = 0;
+           handoffs[l] = 0;
+         end
++        expect_lock_write(t.bank(), l, now);
+       end
+       else if (t.is_acquire() && !held[l] && old == 0) begin
+         held[l] = 1;
+@@ -428,6 +477,7 @@
+         lock_size[l] = t.size[0];
+         handoffs[l] = 0;
+         acquire_count++;
++        expect_lock_write(t.bank(), l, now);
+       end
+       return message == "";
+     endfunction
+@@ -457,6 +507,7 @@
+       t.timeout_max = tmax;
+       waiters[t.bank()].push_back(t);
+       park_count++;
++      expect_lock_write(t.bank(), t.line(), -1);
+       return 1;
+     endfunction
+ 
 diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
 --- a/tb/amu_tb.sv
 +++ b/tb/amu_tb.sv
-@@ -524,6 +524,13 @@
+@@ -115,13 +115,31 @@
+ 
+   event cycle_done;
+ 
++  // Lock-table writes seen at the register file models
++  // A time-out is decided at least LOCK_TO_RESPONSE cycles before its response is presented, as is any
++  // operation's lock-table write, so a waiter whose time-out response comes later may be in the write.
++  localparam int LOCK_TO_RESPONSE = 3;
++  localparam int BANK_RESET_EDGES = 5;
++  int lock_macro_bank [int];
++  bit [31:0] seen_lock [LINES][$];
++  longint seen_lock_cycle [LINES][$];
++  int seen_lines [$];
++  bit macros_enrolled;
++  longint lock_writes_checked;
++  longint sweep_writes;
++  longint timeout_presented [LINES][16];
++  bit [127:0] swept [8];
++  longint write_to_response;
++
+   // Generate the clock
+   initial begin
+     period_ns = 1.111;
+     if ($value$plusargs("period_ns=%f", period_ns)) ;
+     fab_clk = 0;
+     forever begin
+-      #(period_ns / 2.0) fab_clk = 1;
++      #(period_ns / 2.0);
++      amu_regfile_monitor::clock_rise = $realtime;
++      fab_clk = 1;
+       #(period_ns / 2.0) fab_clk = 0;
+     end
+   end
+@@ -243,6 +261,7 @@
+         ok = 1;
+         if (!t.is_parked) ok = model.park(t, k, pending_acquires(t));
+         if (ok) ok = model.timeout(t, value, k);
++        if (ok) timeout_presented[t.line()][t.host] = k;
+       end
+       default: begin
+         resolve_before(t, k);
+@@ -277,6 +296,12 @@
+       showing[p] = null;
+       for (int b = 0; b < 8; b++) unresolved[p][b].delete();
+     end
++    for (int l = 0; l < LINES; l++) begin
++      seen_lock[l].delete();
++      seen_lock_cycle[l].delete();
++      for (int h = 0; h < 16; h++) timeout_presented[l][h] = -1000;
++    end
++    seen_lines.delete();
+     for (int h = 0; h < 16; h++) begin
+       tag_busy[h] = '0;
+       for (int g = 0; g < 1024; g++) by_tag[h][g] = null;
+@@ -287,6 +312,134 @@
+     model.reset();
+   endfunction
+ 
++  // Whether a bank's register files are swept at the edge that sample k follows
++  // Reset passes the two synchronizer stages, the top's bank reset register and the bank's own.
++  function bit bank_in_reset(longint k);
++    if (reset_low) return k >= reset_fall + BANK_RESET_EDGES;
++    return k >= reset_fall + BANK_RESET_EDGES && k <= reset_rise + BANK_RESET_EDGES - 1;
++  endfunction
++
++  // Check that a reset of full length cleared every lock-table row
++  function automatic void check_sweep(longint k);
++    if (reset_low && k == reset_fall + 1)
++      for (int b = 0; b < 8; b++) swept[b] = '0;
++    if (!reset_low && k == reset_rise + 5 && reset_rise - reset_fall >= RESET_CYCLES)
++      for (int b = 0; b < 8; b++)
++        if (swept[b] != '1)
++          fail($sformatf("bank %0d lock table: %0d rows not cleared in a reset of %0d cycles", b,
++                         128 - $countones(swept[b]), reset_rise - reset_fall));
++  endfunction
++
++  // Find the register file models of every bank
++  // The path names the bank instance and, below it, the lock table or the data macro, in RTL and netlists alike.
++  function automatic void enrol_macros();
++    int lock_count [8];
++    int data_count [8];
++    macros_enrolled = 1;
++    foreach (amu_regfile_monitor::paths[m]) begin
++      string path = amu_regfile_monitor::paths[m];
++      int bank = -1;
++      bit is_lock = 0;
++      bit is_data = 0;
++      for (int i = 0; i + 7 <= path.len(); i++) begin
++        if (path.substr(i, i + 5) == "u_bank" && path[i + 6] >= "0" && path[i + 6] <= "7")
++          bank = path[i + 6] - "0";
++        if (i + 6 <= path.len() && path.substr(i, i + 5) == "u_lock") is_lock = 1;
++        if (path.substr(i, i + 6) == "g_data[") is_data = 1;
++      end
++      if (bank < 0 || is_lock == is_data) begin
++        fail($sformatf("register file model %s is neither a lock table nor a data macro of a bank", path));
++        continue;
++      end
++      if (is_lock) begin
++        lock_count[bank]++;
++        lock_macro_bank[m] = bank;
++        amu_regfile_monitor::watched[m] = 1;
++      end
++      else data_count[bank]++;
++    end
++    for (int b = 0; b < 8; b++)
++      if (lock_count[b] != 1 || data_count[b] != 8)
++        fail($sformatf("bank %0d has %0d lock table and %0d data macro models, expected 1 and 8", b,
++                       lock_count[b], data_count[b]));
++  endfunction
++
++  // Take the writes and clock faults that the models saw at the last edge
++  function automatic void collect_lock_writes(longint k);
++    while (amu_regfile_monitor::faults.size() > 0) fail(amu_regfile_monitor::faults.pop_front());
++    while (amu_regfile_monitor::writes.size() > 0) begin
++      amu_regfile_monitor::regfile_write w = amu_regfile_monitor::writes.pop_front();
++      int bank = lock_macro_bank[w.macro];
++      int line;
++      bit [31:0] entry;
++      if (!checks_on || shifting) continue;
++
++      // Skip the power-on edges before reset reaches the banks, whose state is random until then
++      if (reset_low && reset_fall == 0 && k < BANK_RESET_EDGES) continue;
++
++      // Check the reset sweep
++      if (w.mask == '1) begin
++        if (w.data != 0 || !bank_in_reset(k))
++          fail($sformatf("bank %0d lock table: whole row %0d written with 0x%016h outside reset", bank, w.row,
++                         w.data));
++        swept[bank][w.row] = 1;
++        sweep_writes++;
++        continue;
++      end
++      if (w.mask == {32'hFFFF_FFFF, 32'h0}) begin
++        line = {w.row, 1'b1};
++        entry = w.data[63:32];
++      end
++      else if (w.mask == {32'h0, 32'hFFFF_FFFF}) begin
++        line = {w.row, 1'b0};
++        entry = w.data[31:0];
++      end
++      else begin
++        fail($sformatf("bank %0d lock table: row %0d written with mask 0x%016h", bank, w.row, w.mask));
++        continue;
++      end
++      // Drop writes of operations that the reset cuts off, as the bench drops their responses
++      if (reset_low && k < reset_fall + BANK_RESET_EDGES) continue;
++      if (bank_in_reset(k)) begin
++        fail($sformatf("bank %0d lock table: line %0d written in reset, %0d cycles after fab_rst_n fell", bank,
++                       line, k - reset_fall));
++        continue;
++      end
++      seen_lock[line * 8 + bank].push_back(entry);
++      seen_lock_cycle[line * 8 + bank].push_back(k);
++      seen_lines.push_back(line * 8 + bank);
++    end
++  endfunction
++
++  // Compare the writes of each line, in order, with the model's expected entries
++  function automatic void compare_lock_writes();
++    int lines [$] = {seen_lines, model.written_lines};
++    seen_lines.delete();
++    model.written_lines.delete();
++    foreach (lines[i]) begin
++      int l = lines[i];
++      while (seen_lock[l].size() > 0 && model.lock_writes[l].size() > 0) begin
++        bit [31:0] seen = seen_lock[l].pop_front();
++        longint when = seen_lock_cycle[l].pop_front();
++        bit [31:0] expected = model.lock_writes[l].pop_front();
++        longint presented = model.lock_write_responses[l].pop_front();
++        bit [31:0] either = 0;
++        for (int h = 0; h < 16; h++)
++          if (timeout_presented[l][h] >= when + LOCK_TO_RESPONSE) either[11 + h] = 1;
++        lock_writes_checked++;
++        if (presented >= 0 && presented - when < write_to_response) write_to_response = presented - when;
++        if (presented >= 0 && presented - when < LOCK_TO_RESPONSE)
++          fail($sformatf("bank %0d line %0d: response presented %0d cycles after its lock-table write, expected %0d or more",
++                         l % 8, l / 8, presented - when, LOCK_TO_RESPONSE));
++        if ((seen & ~either) != (expected & ~either))
++          fail($sformatf("bank %0d line %0d lock entry written at cycle %0d: held %0d owner %0d waiters 0x%04h count %0d word %0d half %0d wide %0d, expected held %0d owner %0d waiters 0x%04h (0x%04h either) count %0d word %0d half %0d wide %0d",
++                         l % 8, l / 8, when, seen[31], seen[30:27], seen[26:11], seen[10:4], seen[3:2], seen[1],
++                         seen[0], expected[31], expected[30:27], expected[26:11], either[26:11], expected[10:4],
++                         expected[3:2], expected[1], expected[0]));
++      end
++    end
++  endfunction
++
+   // Drive the inputs for the next edge
+   task automatic drive();
+     for (int p = 0; p < 4; p++) begin
+@@ -347,6 +500,10 @@
+     longint k = cycle;
+     bit [7:0] bank_mask = 0;
+ 
++    if (!macros_enrolled) enrol_macros();
++    collect_lock_writes(k);
++    if (checks_on) check_sweep(k);
++
+     if (flushing && reset_low && k >= reset_fall + 3) begin
+       flush_all();
+       flushing = 0;
+@@ -416,6 +573,8 @@
+       end
+     end
+ 
++    compare_lock_writes();
++
+     // Follow the AHB data phase
+     if (ahb_state == 1) begin
+       if (ahb_hreadyout === 1) begin
+@@ -524,6 +683,13 @@
        fail($sformatf("%s: latency %0d, expected %0d", what, t.transferred - t.accepted, latency));
    endtask
  
@@ -192,7 +552,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Run AHB transfers
    task automatic ahb_transfer(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size = 3'd2);
      ahb_req_address = address;
-@@ -957,9 +964,10 @@
+@@ -957,9 +1123,10 @@
      run(0, holder);
      expect_status(holder, 0, "acquire of a free line");
      expect_value(holder, 0, "acquire of a free line");
@@ -204,7 +564,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      expect_value(t, 64'h11, "owner acquires again");
      b_wait = acquire(2, lock, 1, 64'h22);
      send(0, b_wait);
-@@ -981,7 +989,7 @@
+@@ -981,7 +1148,7 @@
      expect_value(t, 64'h11, "Swap on a held lock word");
      t = acquire(1, lock, 1, 64'h13);
      run(0, t);
@@ -213,7 +573,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      expect_value(t, 64'h77, "owner after a foreign Swap");
      t = acquire(7, lock ^ 16'h0008, 1, 64'h5);
      run(0, t);
-@@ -1196,13 +1204,15 @@
+@@ -1196,13 +1363,15 @@
        refused = acquire(0, first, 0, 64'h1);
        other = acquire(0, second, 0, 64'h1);
        send(0, win);
@@ -231,7 +591,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        expect_value(refused, 1, "row counterexample, owner's second acquire");
        expect_status(other, 0, "row counterexample, acquire of the other line");
        expect_value(other, 0, "row counterexample, acquire of the other line");
-@@ -1285,6 +1295,317 @@
+@@ -1285,6 +1454,317 @@
                     model.handoff_count, model.timeout_count, model.refused_count));
    endtask
  
@@ -549,7 +909,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Park one CAS behind a holder
    task automatic hold_and_park(int bank, int line, output amu_txn waiter, input int host = 2);
      bit [15:0] line_address = place(bank, line, 0, 0);
-@@ -1778,7 +2099,10 @@
+@@ -1778,7 +2258,10 @@
        wait_done(w);
      end
      configure(REG_PARK_TIMEOUT, 30);
@@ -560,7 +920,44 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      send(0, make(3'd6, 1, 4'd5, place(4, 9, 0, 0), 0));
      send(0, make(OP_SWAP, 1, 4'd5, place(4, 9, 0, 0) | 16'h2, 0));
      drain();
-@@ -2079,6 +2403,7 @@
+@@ -1995,6 +2478,25 @@
+     drain();
+   endtask
+ 
++  // Every lock-table write matched, and every register file clocked
++  function automatic void check_lock_writes_done();
++    int unmatched = 0;
++    int missing = 0;
++    for (int l = 0; l < LINES; l++) begin
++      unmatched += seen_lock[l].size();
++      missing += model.lock_writes[l].size();
++    end
++    if (unmatched > 0) fail($sformatf("%0d lock-table writes that no operation explains", unmatched));
++    if (missing > 0) fail($sformatf("%0d lock-table writes expected and never seen", missing));
++    foreach (amu_regfile_monitor::clock_edges[m])
++      if (amu_regfile_monitor::clock_edges[m] == 0)
++        fail($sformatf("register file model %s saw no clock edge", amu_regfile_monitor::paths[m]));
++    if (amu_regfile_monitor::paths.size() != 72)
++      fail($sformatf("%0d register file models enrolled, expected 72", amu_regfile_monitor::paths.size()));
++    note($sformatf("lock table: %0d writes checked, %0d reset sweep writes, responses %0d or more cycles after their write",
++                   lock_writes_checked, sweep_writes, write_to_response));
++  endfunction
++
+   // Stop a hung run
+   initial begin
+     longint limit;
+@@ -2025,6 +2527,10 @@
+     next_id = 0;
+     transfers_total = 0;
+     record_banks = 0;
++    macros_enrolled = 0;
++    lock_writes_checked = 0;
++    sweep_writes = 0;
++    write_to_response = 1 << 30;
+     last_transfer_cycle = 0;
+     ahb_go = 0;
+     ahb_state = 0;
+@@ -2079,6 +2585,7 @@
        "random": test_random();
        "errors": test_errors();
        "locks": test_locks();
@@ -568,6 +965,14 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        "timeouts": test_timeouts();
        "hotline": test_hotline();
        "ahb": test_ahb();
+@@ -2090,6 +2597,7 @@
+     if (outstanding() != 0) fail("requests left outstanding at the end");
+     for (int b = 0; b < 8; b++)
+       if (model.expected_handoff[b] != null) fail($sformatf("bank %0d hand-off never presented", b));
++    check_lock_writes_done();
+     $display("FIGURE cycles %0d", cycle);
+     if (failures == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d failures", failures);
 diff -ruN a/tests/reset_xcheck_tb.sv b/tests/reset_xcheck_tb.sv
 --- a/tests/reset_xcheck_tb.sv
 +++ b/tests/reset_xcheck_tb.sv

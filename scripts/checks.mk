@@ -81,7 +81,8 @@ define expect_failure
 	grep "^FAIL  " $(FAULTS_WORK)/$(1).log | sed "s/^FAIL  /PASS  $(1) caught: /"
 endef
 
-check-own-faults:
+# The testbench faults are wrong copies of the patched sources, so the copy comes first
+check-own-faults: eco-source
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py bank \
 	  --bank-def $(CASES)/amu_bank_chain2_skips_a_flop.def \
 	  --bank-chains $(CASES)/amu_bank_chain2_skips_a_flop.chains.txt --work $(FAULTS_WORK)/scan_shift,\
@@ -122,6 +123,18 @@ check-own-faults:
 	  CHECK_SDC=$(CASES)/amu_bank_shift_misspelled_port.sdc CHECK_NETLIST=$(CASES)/amu_bank_clock_over_cap.v \
 	  CHECK_WORK=$(FAULTS_WORK)/check_handoff_sdc $(TIMING_TOOL) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl,\
 	  'amu_bank shift sdc: get_ports scan_inn matches nothing')
+	$(call expect_failure,bench_waiter_mask,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
+	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_waiter_mask_bit_forced.patch --test locks \
+	  --work $(FAULTS_WORK)/bench_waiter_mask,\
+	  'lock entry written')
+	$(call expect_failure,bench_write_clock,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
+	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_data_write_clock_inverted.patch --test latency \
+	  --work $(FAULTS_WORK)/bench_write_clock,\
+	  'g_data\[1\].u_sram.u_macro: write clock rose')
+	$(call expect_failure,bench_handoff_count,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
+	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_handoff_count_held.patch --test locks \
+	  --work $(FAULTS_WORK)/bench_handoff_count,\
+	  'lock entry written')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank

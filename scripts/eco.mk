@@ -7,7 +7,7 @@ ECO_SRC := build/eco/src
 eco-source:
 	@mkdir -p build/eco
 	$(PYTHON) scripts/stage.py --stamp build/eco/source.stamp \
-	  --inputs scripts/eco_source.py $(ECO_PATCH) rtl tb model tests \
+	  --inputs scripts/eco_source.py $(ECO_PATCH) rtl tb model tests sim \
 	  --outputs $(ECO_SRC)/rtl/amu_pkg.sv $(ECO_SRC)/tb/amu_tb.sv \
 	  -- $(PYTHON) scripts/eco_source.py --patch $(ECO_PATCH) --out $(ECO_SRC)
 

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "tb", "model", "tests"]
+COPIED = ["rtl", "tb", "model", "tests", "sim"]
 
 
 def main():

@@ -33,9 +33,10 @@ sdc = ["constraints/amu_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/amu_bank_shift.sdc"]
 
+# Revision 2's model also checks every clock edge and passes the lock-table writes to the testbench
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["build/eco/src/sim/amu_regfile_monitor.sv", "build/eco/src/sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
