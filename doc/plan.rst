@@ -799,6 +799,40 @@ goals are no start cell moved or removed (fill aside, which sign-off does not
 count), at most 40 cells added in the bank and 20 at the top, and the base's
 power, cell and area goals.
 
+Checks of the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2's testbench also checks what the register files see, which the
+ports cannot show. The patch adds a monitor package to the macro model
+(``sim/amu_regfile_monitor.sv``), and the ECO's sign-off configurations name
+the patched model, so the checks run in every bench, gate-level and mutant
+run of both ECO levels.
+
+- The model compares every rising edge at its read and write clock pins with
+  the time of the last rising edge of ``fab_clk``, which the testbench sets
+  just before the edge (see "Clocking").
+- The model passes each lock-table write to the testbench, which finds the
+  nine models of each bank by their instance paths and compares every write,
+  in order for each line, with the entry that the reference model expects
+  after the operation (see "Memories"). A waiter's bit is accepted set or
+  clear when its time-out response comes three or more cycles after the
+  write, since the time-out may then have been decided at or after the
+  write's edge. A write that no operation explains, an expected write never
+  seen, a mask other than one line's half, or a pipeline write in reset
+  fails the run.
+- The testbench checks that the sweep writes only zeros, only at the edges
+  given in "Memories", and that a reset of full length clears all 128 rows of
+  every lock table.
+
+The instance paths name the bank and the macro in RTL, in the synthesized
+and routed netlists and in the mutant netlists, so no run goes unchecked. The
+bank's gate-level runs put its netlist in all eight places. The top's
+gate-level runs simulate the banks from their RTL, because the top's netlist
+holds them as macros. ``make check-own-faults`` runs the
+testbench on three wrong copies of the patched sources
+(``tests/cases/eco_fault_*.patch``): a waiter bit forced on, the write clock
+of data macro 1 inverted, and a hand-off count that is not incremented.
+
 CI runs the ECO's lock, design, bench, mutants and coverage once, on the
 patched copy at the top, since the bank's bench is the same testbench on the
 same RTL. For the same reason the base's bank configuration is now held to
