@@ -4,7 +4,8 @@ PYTHON ?= python3
 PROOFS_WORK ?= build/proofs
 PROOF_TIMEOUT ?= 3600
 PROOF_FAULT_DEPTH ?= 5
-PROVE = $(PYTHON) proofs/prove.py --timeout $(PROOF_TIMEOUT)
+PROOF_THREADS ?= 2
+PROVE = $(PYTHON) proofs/prove.py --timeout $(PROOF_TIMEOUT) --threads $(PROOF_THREADS)
 
 # Sources in compile order
 PROOF_GATE := rtl/lib/amu_clock_gate.sv sim/ICGx2_ASAP7_75t_L.sv

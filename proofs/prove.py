@@ -12,7 +12,6 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 TWO_STATE = os.path.join(HERE, "two_state.v")
-THREADS = 4
 SIDES = ("reference", "revised")
 ASYNC_CELLS = "t:$adff t:$adffe t:$aldff t:$aldffe t:$dffsr t:$dffsre t:$sr t:$adlatch t:$dlatchsr"
 CLOCKED_CELLS = "t:$mem_v2 t:$dff %u t:$dffe %u t:$sdff %u t:$sdffe %u t:$sdffce %u t:$ff %u"
@@ -40,9 +39,9 @@ def run(command, logfile, timeout, cwd):
     return result.returncode
 
 
-def side_script(side, module, sources, black_boxes, declockgate):
+def side_script(side, module, sources, black_boxes, declockgate, threads):
     boxes = "".join(f" --blackboxed-module {name}" for name in black_boxes)
-    lines = [f"read_slang --threads {THREADS}{boxes} {' '.join(sources)} --top {module}", f"hierarchy -top {module}"]
+    lines = [f"read_slang --threads {threads}{boxes} {' '.join(sources)} --top {module}", f"hierarchy -top {module}"]
     lines += [f"select -assert-min 1 {module}/t:{name}" for name in black_boxes]
 
     # Elaborate in two states
@@ -104,7 +103,7 @@ def prepare_side(side, arguments, sources, work):
     exact = bool(arguments.gate_model) and side == "reference"
     script = os.path.join(work, f"{side}.ys")
     with open(script, "w") as handle:
-        handle.write(side_script(side, arguments.module, sources, arguments.black_box, not exact))
+        handle.write(side_script(side, arguments.module, sources, arguments.black_box, not exact, arguments.threads))
     logfile = os.path.join(work, f"{side}.log")
     if run(["yosys", "-q", "-l", logfile, script], os.path.join(work, f"{side}.yosys.out"), arguments.timeout, work):
         errors = [line.strip() for line in open(logfile) if "ERROR" in line]
@@ -285,7 +284,7 @@ miter.il
     folder = os.path.join(work, name)
     logfile = os.path.join(work, f"{name}.out")
     started = time.monotonic()
-    run(["sby", "-f", "-j", str(THREADS), "-d", folder, config], logfile, arguments.timeout + 120, work)
+    run(["sby", "-f", "-j", str(arguments.threads), "-d", folder, config], logfile, arguments.timeout + 120, work)
     seconds = time.monotonic() - started
     status_file = os.path.join(folder, "status")
     if not os.path.isfile(status_file):
@@ -372,6 +371,8 @@ def main():
     parser.add_argument("--port-depth", type=int, default=0,
                         help="with --expect-counterexample, also look for a difference at the ports this deep")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=2,
+                        help="threads of the elaboration and of sby, which runs the base case and induction side by side")
     parser.add_argument("--expect-counterexample", action="store_true")
     parser.add_argument("--gate-model", type=int, default=0, metavar="STEPS",
                         help="compare the revised module's latch model with its enable model instead, for STEPS "
