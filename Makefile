@@ -28,6 +28,10 @@ include tools/eco.mk
 SIGNOFF_LEVELS := amu_bank amu_top
 SIGNOFF_FUNCTION := lock,design,bench
 
+# Cores of a sign-off run, all of the machine's unless set
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 .PHONY: help lock bench design mutants mutants-eco early check-floorplan ci signoff own-checks
 
 help:
@@ -65,26 +69,32 @@ bench:
 
 # The bank's bench is the top's testbench on the same RTL, so CI runs it once, in the top's mutant run
 design: eco-source
-	signoff run signoff/amu_bank.toml --only lock,design --out build/signoff/amu_bank.design
-	signoff run signoff/amu_bank_eco.toml --only lock,design --out build/signoff/amu_bank_eco.design
+	signoff run signoff/amu_bank.toml --only lock,design --out build/signoff/amu_bank.design $(SIGNOFF_JOBS)
+	signoff run signoff/amu_bank_eco.toml --only lock,design --out build/signoff/amu_bank_eco.design $(SIGNOFF_JOBS)
 
 mutants:
-	signoff run signoff/amu_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top.mutants
+	signoff run signoff/amu_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top.mutants \
+	  $(SIGNOFF_JOBS)
 
 # Revision 2's testbench, mutant draw and coverage on the patched copy
 mutants-eco: eco-source
-	signoff run signoff/amu_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top_eco.mutants
+	signoff run signoff/amu_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top_eco.mutants \
+	  $(SIGNOFF_JOBS)
 
 early: synth-top bank_detail_place
-	signoff run signoff/amu_bank.toml --early build/amu_bank/layout/8_detail_place.def
-	signoff run signoff/amu_top.toml --early build/amu_top/synth/amu_top.v
+	signoff run signoff/amu_bank.toml --early build/amu_bank/layout/8_detail_place.def $(SIGNOFF_JOBS)
+	signoff run signoff/amu_top.toml --early build/amu_top/synth/amu_top.v $(SIGNOFF_JOBS)
 
 check-floorplan: bank_detail_place
 	$(PYTHON) scripts/check_floorplan.py build/amu_bank/layout/8_detail_place.def
 
-ci: lock eco-source design mutants mutants-eco bank_detail_place equiv-bank early check-floorplan check-top-pins flow-check-faults check-own-faults \
-  prove-release prove-release-faults prove-grade prove-grade-faults
-	@echo "ci: every check passed"
+# Every CI step, side by side within the cores of the CI machine (15 cores, 47 GB)
+# scripts/ci.py lists the steps, the threads each is pinned to and the steps it waits for. A step past the
+# time-out fails, which is set above the proofs' own limit so that a proof's time-out is the one reported.
+CI_CORES ?= 15
+CI_STEP_TIMEOUT ?= 4000
+ci:
+	$(PYTHON) scripts/ci.py --cores $(CI_CORES) --timeout $(CI_STEP_TIMEOUT) --logs build/ci
 
 # Own checks on the final layouts
 FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=build/amu_top/final/amu_top.def \
