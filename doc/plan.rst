@@ -838,7 +838,8 @@ patched copy at the top, since the bank's bench is the same testbench on the
 same RTL. For the same reason the base's bank configuration is now held to
 its lock and design checks only, and its bench runs once, in the top's mutant
 run. Each mutant run takes about 6.5 minutes (bench 62 to 68 s, mutants 310
-s). On 1e8c451 ``.ci/run`` passed from a fresh clone in 1,545 s (25.8
-minutes), with a ``make signoff`` running on the same machine, and on 07eac69
-in 1,465 s (24.4 minutes) alone. The proofs take about 11 minutes of it. That
-is over the 20-minute aim by about the ECO's own mutant run.
+s). On 46a8d4a ``.ci/run`` passed from a fresh clone in 693 s (11.6 minutes),
+with a load average of 9.1 from other runs before it and 24.0 at its end. Its
+steps ran side by side on 15 cores, with the release proofs on 2 threads, the
+base's mutant run on 5, synthesis and the layout steps on 8, then the ECO's
+mutant run on the same 8, and the short checks on the threads left over.

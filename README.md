@@ -116,9 +116,12 @@ illegal macro or an open supply, and proves that netlist equal to its RTL. It
 runs sign-off's early checks on both levels, holds the placed bank and the
 top's pins to their floorplan and scan targets, runs every own check on its
 bad input, and proves each module changed since release 1.1 equal to the
-release before, on a bad copy too. On commit 07eac69, with revision 2's
-steps, it passed from a fresh clone in 24.4 minutes, over its 20-minute aim
-by about revision 2's mutant run.
+release before, on a bad copy too. The steps run side by side within 15
+cores, each on a pinned number of threads. Each step's log is kept in
+`build/ci/` and printed whole when the step ends, and the first step that
+fails, crashes or runs past its time-out stops the others and fails the run.
+The [Implementation plan](doc/plan.rst) gives the time and the thread plan
+under Sign-off of the ECO.
 
 | Command | Result |
 |---|---|
