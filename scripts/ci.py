@@ -28,7 +28,7 @@ STEPS = [
     ("lock", 1, [], []),
     ("design", 2, ["SIGNOFF_CORES=2"], ["eco-source"]),
     ("mutants-eco", 8, ["SIGNOFF_CORES=8"], ["eco-source"]),
-    ("check-own-faults", 4, [], []),
+    ("check-own-faults", 4, [], ["eco-source"]),
     ("prove-release-faults", 2, [], []),
     ("prove-grade", 2, [], []),
     ("prove-grade-faults", 2, [], []),
