@@ -173,6 +173,7 @@ handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
 	# A failure fails the target once every view is written.
 	rm -f build/handoff_sdc_failed
 	$(MAKE) --no-print-directory handoff-sdc || touch build/handoff_sdc_failed
+	$(MAKE) --no-print-directory handoff-sdc-faults || touch build/handoff_sdc_failed
 	$(MAKE) --no-print-directory check-handoff-sdc || touch build/handoff_sdc_failed
 
 	# Write the budgets of both levels beside the top's flat share at each bank
@@ -202,39 +203,26 @@ handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
 	@echo "handoff: views in $(HANDOFF)"
 
 # Stand-alone constraints of the hand-off
-# The port budgets are resolved against the mean clock arrival at one corner: func at SS, where its budgets
-# were set, and shift at FF, where only its hold checks bind. At the other corner the written budgets may
-# differ from the project's by the gap between the two corners' registers nearest the mean, up to 3.4 ps in
-# run 29, so the timing there is held to 10 ps, which a lost or misread constraint would exceed.
-HANDOFF_SDC_CORNER_func ?= slow
-HANDOFF_SDC_CORNER_shift ?= fast
-HANDOFF_SDC_TIMING_CORNERS ?= slow fast
-HANDOFF_SDC_TOLERANCE_PS ?= 10
-HANDOFF_CHECK_CORNERS ?= slow typical fast
+# Each file is resolved against the mean clock arrival at its own corner, as the project's constraints are,
+# so one file is written for every level, mode and corner that the clean-session check reads.
+HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_SDC_WORK ?= build/handoff_sdc
 HANDOFF_STA = $(TIMING_TOOL) -no_init -no_splash -threads 4 -exit
 HANDOFF_FINAL_amu_bank = $(HANDOFF_BANK_FINAL)
 HANDOFF_FINAL_amu_top = $(HANDOFF_TOP_FINAL)
-HANDOFF_SDC_ENV = env SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_FINAL=$(HANDOFF_FINAL_$(1)) SDC_BANK_VIEWS=$(HANDOFF_BANK_VIEWS) \
-  SDC_SOURCE=constraints/$(1)_$(2).sdc SDC_WRITTEN=$(HANDOFF)/$(1)/$(1)_$(2).sdc SDC_WORK=$(HANDOFF_SDC_WORK)
+HANDOFF_SDC_ENV = env SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_CORNER=$(3) SDC_FINAL=$(HANDOFF_FINAL_$(1)) \
+  SDC_BANK_VIEWS=$(HANDOFF_BANK_VIEWS) SDC_SOURCE=constraints/$(1)_$(2).sdc SDC_WORK=$(HANDOFF_SDC_WORK) \
+  SDC_WRITTEN=$(or $(4),$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc)
 
-# Resolve one level's mode, then time it with either file at each corner
+# Resolve and write one level's mode at each corner, then time it there with the written file alone
 define handoff_sdc
-	$(call HANDOFF_SDC_ENV,$(1),$(2)) SDC_STEP=resolve SDC_CORNER=$(HANDOFF_SDC_CORNER_$(2)) \
-	  $(HANDOFF_STA) scripts/write_handoff_sdc.tcl
-	@for corner in $(HANDOFF_SDC_TIMING_CORNERS); do \
-	  tolerance=0; \
-	  if [ $$corner != $(HANDOFF_SDC_CORNER_$(2)) ]; then \
-	    tolerance=$(HANDOFF_SDC_TOLERANCE_PS); \
-	    $(call HANDOFF_SDC_ENV,$(1),$(2)) SDC_STEP=source SDC_CORNER=$$corner \
-	      $(HANDOFF_STA) scripts/write_handoff_sdc.tcl || exit 1; \
-	  fi; \
-	  $(call HANDOFF_SDC_ENV,$(1),$(2)) SDC_STEP=written SDC_CORNER=$$corner SDC_TOLERANCE_PS=$$tolerance \
-	    $(HANDOFF_STA) scripts/write_handoff_sdc.tcl || exit 1; \
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_SDC_ENV,$(1),$(2),$$corner) SDC_STEP=resolve $(HANDOFF_STA) scripts/write_handoff_sdc.tcl || exit 1; \
+	  $(call HANDOFF_SDC_ENV,$(1),$(2),$$corner) SDC_STEP=written $(HANDOFF_STA) scripts/write_handoff_sdc.tcl || exit 1; \
 	done
 endef
 
-.PHONY: handoff-sdc check-handoff-sdc
+.PHONY: handoff-sdc handoff-sdc-faults check-handoff-sdc
 handoff-sdc:
 	mkdir -p $(HANDOFF)/amu_bank $(HANDOFF)/amu_top
 	$(call handoff_sdc,amu_bank,func)
@@ -247,8 +235,8 @@ check-handoff-sdc:
 	@failed=0; \
 	for level in amu_bank amu_top; do \
 	  for mode in func shift; do \
-	    for corner in $(HANDOFF_CHECK_CORNERS); do \
-	      env CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      env CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc \
 	        CHECK_NETLIST=$(HANDOFF)/$$level/$$level.v CHECK_BANK_LIB=$(HANDOFF)/amu_bank/amu_bank_$$corner.lib \
 	        CHECK_WORK=$(HANDOFF_SDC_WORK)/check \
 	        $(TIMING_TOOL) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl || failed=$$((failed + 1)); \
@@ -257,3 +245,17 @@ check-handoff-sdc:
 	done; \
 	if [ $$failed -gt 0 ]; then echo "check-handoff-sdc: $$failed sessions failed"; exit 1; fi; \
 	echo "check-handoff-sdc: every constraint file stands alone"
+
+# The timing comparison on a copy of one written file with one port's hold budget 1 ps later
+# It needs the figures that handoff-sdc left, so it runs on the routed layout only.
+HANDOFF_FAULT_SDC = $(HANDOFF_SDC_WORK)/faults/amu_bank_func_fast.sdc
+
+handoff-sdc-faults:
+	@mkdir -p $(dir $(HANDOFF_FAULT_SDC))
+	$(PYTHON) tests/move_port_delay.py --port req_valid --side min --by 1 \
+	  $(HANDOFF)/amu_bank/amu_bank_func_fast.sdc $(HANDOFF_FAULT_SDC)
+	$(call expect_failure,handoff_sdc_port_delay,\
+	  $(call HANDOFF_SDC_ENV,amu_bank,func,fast,$(HANDOFF_FAULT_SDC)) SDC_STEP=written \
+	  $(HANDOFF_STA) scripts/write_handoff_sdc.tcl,\
+	  'amu_bank func at FF: port req_valid hold slack' 'amu_bank func timing at FF: 1 port differs')
+	@echo "handoff-sdc-faults: the timing comparison caught the moved port delay"

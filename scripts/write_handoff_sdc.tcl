@@ -16,32 +16,87 @@ proc need {path} {
   return $path
 }
 
-# Worst setup and hold slack, overall and on the paths from and to the ports
+# Worst setup and hold slack, overall and at every port
+# Returns lines of the figures file: "worst SETUP HOLD", then "port NAME SETUP HOLD" for each data port,
+# "none" where no path starts or ends at the port. The slacks come from the paths, because a port's own slack
+# property also counts required times that reach a port held constant by set_case_analysis.
 proc slacks {} {
-  set inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input"] [get_ports fab_clk]]
-  set outputs [get_ports -filter "direction == output"]
-  set found {}
-  foreach side {max min} {
-    lappend found [format %.2f [worst_slack -$side]]
-  }
-  foreach side {max min} {
-    set worst {}
-    foreach option {-from -to} ports [list $inputs $outputs] {
-      foreach path [find_timing_paths -path_delay $side $option $ports -group_path_count 1] {
-        lappend worst [get_property $path slack]
+  set lines [list [format "worst %.6f %.6f" [worst_slack -max] [worst_slack -min]]]
+  set clock_ports [get_ports fab_clk]
+  set ports 0
+  foreach direction {input output} option {-from -to} {
+    foreach port [get_ports -filter "direction == $direction"] {
+      if {$port in $clock_ports} {
+        continue
       }
+      set pair {}
+      foreach side {max min} {
+        set found [lmap path [find_timing_paths -path_delay $side $option $port -group_path_count 1] {
+          get_property $path slack
+        }]
+        lappend pair [expr {[llength $found] ? [format %.6f [tcl::mathfunc::min {*}$found]] : "none"}]
+      }
+      lappend lines [list port [get_full_name $port] {*}$pair]
+      incr ports
     }
-    if {![llength $worst]} {
-      error "no timed path from or to a port in the $side check"
-    }
-    lappend found [format %.2f [tcl::mathfunc::min {*}$worst]]
   }
-  return $found
+  if {!$ports} {
+    error "no input or output port besides the clock"
+  }
+  return $lines
 }
 
-proc describe {figures} {
-  lassign $figures setup hold port_setup port_hold
-  format "setup WNS %s ps (ports %s ps), hold WNS %s ps (ports %s ps)" $setup $port_setup $hold $port_hold
+# Figures by port name, "" for the worst slacks, from the lines of slacks or of a figures file
+proc figures_of {lines origin} {
+  set figures {}
+  foreach line $lines {
+    if {[regexp {^worst (\S+) (\S+)$} $line -> setup hold]} {
+      dict set figures "" [list $setup $hold]
+    } elseif {![catch {llength $line} count] && $count == 4 && [lindex $line 0] eq "port"} {
+      dict set figures [lindex $line 1] [lrange $line 2 3]
+    } else {
+      error "unparsed line in $origin: $line"
+    }
+  }
+  if {![dict exists $figures ""]} {
+    error "no worst slacks in $origin"
+  }
+  return $figures
+}
+
+proc read_figures {path} {
+  set channel [open [need $path]]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  figures_of $lines $path
+}
+
+# Difference of two slacks, 0 when neither port has a path
+proc gap {written project} {
+  if {$written eq $project} {
+    return 0.0
+  }
+  if {[string is double -strict $written] && [string is double -strict $project]} {
+    return [expr {abs($written - $project)}]
+  }
+  return Inf
+}
+
+# Rounding allowed between the written file and the project's constraints
+# write_sdc gives every time in ps with a fixed number of decimals, so each written time lies within half a unit
+# of its last decimal of the timer's own value. A port's slack adds three written times (the period, the
+# uncertainty and the port's delay), and each of the two compared slacks is kept to six decimals.
+proc rounding {text} {
+  set decimals {}
+  foreach {- number} [regexp -all -inline -line \
+    {^(?:create_clock .*-period|set_clock_uncertainty -\w+|set_(?:input|output)_delay) (-?[\d.]+) } $text] {
+    lappend decimals [expr {[regexp {\.(\d+)$} $number -> digits] ? [string length $digits] : 0}]
+  }
+  set decimals [lsort -unique $decimals]
+  if {[llength $decimals] != 1} {
+    error "expected every period, uncertainty and port delay with one number of decimals, found [join $decimals {, }]"
+  }
+  expr {3 * 0.5 * 10.0 ** -[lindex $decimals 0] + 2 * 0.5e-6}
 }
 
 proc run {} {
@@ -57,8 +112,8 @@ proc run {} {
   set platform [setting FLOW_HOME]/platforms/asap7
   set process [dict get {slow SS typical TT fast FF} $corner]
   set label "$level $mode"
-  if {$step ni {resolve source written}} {
-    error "SDC_STEP must be resolve, source or written, not $step"
+  if {$step ni {resolve written}} {
+    error "SDC_STEP must be resolve or written, not $step"
   }
 
   # Read one corner's libraries
@@ -75,26 +130,66 @@ proc run {} {
   link_design $level
   read_spef [need $final/$level.spef]
 
-  # Time with the written file alone
-  # At the corner it was resolved at, every figure must match the project's constraints. At another corner
-  # the project's constraints choose the register afresh, so the port figures may move by the gap between
-  # the two registers' clock arrivals.
+  # Time with the written file alone, port by port
   if {$step eq "written"} {
-    set tolerance [setting SDC_TOLERANCE_PS]
-    read_sdc [need $written]
-    set figures [slacks]
-    set channel [open [need $figures_file]]
-    set source_figures [string trim [read $channel]]
+    set channel [open [need $written]]
+    set text [read $channel]
     close $channel
-    set gap 0.0
-    foreach value $figures source_value $source_figures {
-      set gap [expr {max($gap, abs($value - $source_value))}]
+    set tolerance [rounding $text]
+    read_sdc $written
+    set project [read_figures $figures_file]
+    set figures [figures_of [slacks] "this session"]
+    puts "handoff-sdc: $label at $process with $written"
+
+    # Compare the worst slacks, then each port's
+    set largest 0.0
+    set worst_differs 0
+    set differing {}
+    dict for {name pair} $project {
+      if {![dict exists $figures $name]} {
+        puts "FAIL  $label at $process: port $name is timed under the project's constraints only"
+        lappend differing $name
+        continue
+      }
+      foreach check {setup hold} value [dict get $figures $name] source_value $pair {
+        set difference [gap $value $source_value]
+        set largest [expr {max($largest, $difference)}]
+        if {$difference <= $tolerance} {
+          continue
+        }
+        if {$name eq ""} {
+          puts "FAIL  $label at $process: worst $check slack $value ps, the project's $source_value ps"
+          set worst_differs 1
+        } else {
+          puts "FAIL  $label at $process: port $name $check slack $value ps, the project's $source_value ps"
+          lappend differing $name
+        }
+      }
     }
-    set ok [expr {$gap <= $tolerance}]
-    puts "handoff-sdc: $label at $process with $written: [describe $figures]"
-    puts [format "%s  %s timing: at %s the written constraints are %.2f ps from the project's (at most %s ps)" \
-      [expr {$ok ? "PASS" : "FAIL"}] $label $process $gap $tolerance]
-    exit [expr {!$ok}]
+    foreach name [dict keys $figures] {
+      if {![dict exists $project $name]} {
+        puts "FAIL  $label at $process: port $name is timed under the written constraints only"
+        lappend differing $name
+      }
+    }
+
+    # Report the largest difference
+    set ports [expr {[dict size $project] - 1}]
+    puts [format "handoff-sdc: %s at %s: setup WNS %s ps, hold WNS %s ps, %d ports" \
+      $label $process {*}[dict get $figures ""] $ports]
+    set count [llength [lsort -unique $differing]]
+    if {$count || $worst_differs} {
+      set what [expr {$count == 1 ? "1 port differs" : "$count ports differ"}]
+      if {$worst_differs} {
+        append what ", and the worst slacks"
+      }
+      puts [format "FAIL  %s timing at %s: %s from the project's constraints, largest difference %.6f ps (at most %.6f ps)" \
+        $label $process $what $largest $tolerance]
+      exit 1
+    }
+    puts [format "PASS  %s timing at %s: the worst slacks and all %d ports equal the project's, largest difference %.6f ps (at most %.6f ps)" \
+      $label $process $ports $largest $tolerance]
+    exit 0
   }
 
   # Time with the project's constraints on the built tree
@@ -102,14 +197,11 @@ proc run {} {
   set ::clock_tree_built 1
   read_sdc [need $source_sdc]
   set figures [slacks]
-  puts "handoff-sdc: $label at $process with $source_sdc: [describe $figures]"
+  puts "handoff-sdc: $label at $process with $source_sdc: [lindex $figures 0] ps, [expr {[llength $figures] - 1}] ports"
   file mkdir [file dirname $figures_file]
   set channel [open $figures_file w]
-  puts $channel $figures
+  puts $channel [join $figures \n]
   close $channel
-  if {$step eq "source"} {
-    return
-  }
 
   # Write the constraints as the timer holds them
   file mkdir [file dirname $written]
@@ -120,8 +212,8 @@ proc run {} {
   file delete $written.raw
 
   # Drop the library from each driving cell
-  # write_sdc names this corner's library, which a session at another corner does not hold.
-  # Without it the cell is found by name in whichever corner's libraries are loaded.
+  # write_sdc names the kit's library as the timer loaded it, which an integrator may load under another name.
+  # Without it the cell is found by name in whichever libraries are loaded.
   set text [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
   set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
   if {[llength $pins] != 1} {
@@ -135,8 +227,8 @@ proc run {} {
   # Add the title and write the file
   set channel [open $written w]
   puts $channel "# Generated by scripts/write_handoff_sdc.tcl from $source_sdc; do not edit"
-  puts $channel "# $level, $mode mode, resolved on $final at $process. The port budgets count from the clock"
-  puts $channel "# pin $pin, the register nearest the mean clock arrival."
+  puts $channel "# $level, $mode mode at $process only, resolved on $final. The port budgets count from the"
+  puts $channel "# clock pin $pin, the register nearest the mean clock arrival at $process."
   puts -nonewline $channel $text
   close $channel
   puts "handoff-sdc: $label, wrote $written with the budgets counting from $pin"
