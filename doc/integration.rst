@@ -14,34 +14,38 @@ Views
 in ``build/handoff``. It fails if a file of this table is missing or empty, or
 if the folder holds a file that the table does not list.
 
-======================================  ==================================================================================
-File                                    Content
-======================================  ==================================================================================
-``budgets.txt``                         port budgets of the bank by port group, beside the top's flat share at each of the
-                                        eight placements, and the top's port budgets by mode
-``amu_top/amu_top.lef``                 the top abstract: outline, signal pins, obstructions on M1 to M7, supply pins on
-                                        M8 and M9
-``amu_top/amu_top_*.lib``               top timing views, slow, typical and fast
-``amu_top/amu_top.gds``                 the top with the eight banks merged in
-``amu_top/amu_top.v``                   final netlist, banks as instances
-``amu_top/amu_top.spef``                extracted parasitics of the top
-``amu_top/amu_top_func.sdc``            constraints of functional mode
-``amu_top/amu_top_shift.sdc``           constraints of scan shift
-``amu_top/flat_timing_*``               flat timing across both levels, setup at SS and hold at FF, with the top's share of
-                                        every bank port
-``amu_top/flat_arrivals_*.rpt``         flat clock arrivals at SS and FF: the flat mean, the top's own mean, and the
-                                        port and output registers
-``amu_top/view_against_flat.rpt``       the slow top view against flat timing at every request, response and AHB port
-``amu_top/insertion_delay_top.rpt``     flat clock insertion to every flop and SRAM clock pin
-``amu_top/latency_per_bank.txt``        the testbench's uncontended latency of each bank
-``amu_bank/amu_bank.lef``               the bank abstract, one for both orientations
-``amu_bank/amu_bank_*.lib``             bank timing views, slow, typical and fast
-``amu_bank/amu_bank.gds``               the bank layout
-``amu_bank/amu_bank.v``                 the bank's final netlist
-``amu_bank/amu_bank.spef``              the bank's parasitics
-``amu_bank/amu_bank_func.sdc``          the bank's constraints of functional mode, with its port budgets
-``amu_bank/amu_bank_shift.sdc``         the bank's constraints of scan shift, with its port budgets
-======================================  ==================================================================================
+===================================================  ==================================================================
+File                                                 Content
+===================================================  ==================================================================
+``budgets.txt``                                      port budgets of the bank by port group, beside the top's flat
+                                                     share at each of the eight placements, and the top's port budgets
+                                                     by mode
+``amu_top/amu_top.lef``                              the top abstract: outline, signal pins, obstructions on M1 to M7,
+                                                     supply pins on M8 and M9
+``amu_top/amu_top_{slow,typical,fast}.lib``          top timing views
+``amu_top/amu_top.gds``                              the top with the eight banks merged in
+``amu_top/amu_top.v``                                final netlist, banks as instances
+``amu_top/amu_top.spef``                             extracted parasitics of the top
+``amu_top/amu_top_func_{slow,typical,fast}.sdc``     constraints of functional mode, one file for each corner
+``amu_top/amu_top_shift_{slow,typical,fast}.sdc``    constraints of scan shift, one file for each corner
+``amu_top/flat_timing_*``                            flat timing across both levels, setup at SS and hold at FF, with
+                                                     the top's share of every bank port
+``amu_top/flat_arrivals_*.rpt``                      flat clock arrivals at SS and FF: the flat mean, the top's own
+                                                     mean, and the port and output registers
+``amu_top/view_against_flat.rpt``                    the slow top view against flat timing at every request, response
+                                                     and AHB port
+``amu_top/insertion_delay_top.rpt``                  flat clock insertion to every flop and SRAM clock pin
+``amu_top/latency_per_bank.txt``                     the testbench's uncontended latency of each bank
+``amu_bank/amu_bank.lef``                            the bank abstract, one for both orientations
+``amu_bank/amu_bank_{slow,typical,fast}.lib``        bank timing views
+``amu_bank/amu_bank.gds``                            the bank layout
+``amu_bank/amu_bank.v``                              the bank's final netlist
+``amu_bank/amu_bank.spef``                           the bank's parasitics
+``amu_bank/amu_bank_func_{slow,typical,fast}.sdc``   the bank's constraints of functional mode, with its port budgets,
+                                                     one file for each corner
+``amu_bank/amu_bank_shift_{slow,typical,fast}.sdc``  the bank's constraints of scan shift, with its port budgets, one
+                                                     file for each corner
+===================================================  ==================================================================
 
 The register files (``fakeregfile_128x64``) have a typical timing view only.
 It is derated by 10% at every corner, and every figure that passes through a

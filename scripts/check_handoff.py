@@ -27,13 +27,26 @@ def listed_files(notes):
     return patterns
 
 
+def expanded(pattern):
+    """Every name of a pattern with braces, one for each choice: a_{b,c}.d gives a_b.d and a_c.d."""
+    match = re.search(r"\{([^{}]*)\}", pattern)
+    if not match:
+        if re.search(r"[{}]", pattern):
+            sys.exit(f"FAIL  hand-off list: unbalanced brace in {pattern}")
+        return [pattern]
+    names = []
+    for choice in match.group(1).split(","):
+        names += expanded(pattern[:match.start()] + choice + pattern[match.end():])
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--notes", required=True)
     parser.add_argument("--handoff", required=True)
     args = parser.parse_args()
 
-    patterns = listed_files(args.notes)
+    patterns = [name for entry in listed_files(args.notes) for name in expanded(entry)]
     print(f"check-handoff: {len(patterns)} entries listed in {args.notes}")
     failed = 0
     matched = set()

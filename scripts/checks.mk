@@ -110,6 +110,9 @@ check-own-faults: eco-source
 	$(call expect_failure,check_handoff,$(PYTHON) scripts/check_handoff.py \
 	  --notes $(CASES)/handoff_one_view_missing/integration.rst --handoff $(CASES)/handoff_one_view_missing/handoff,\
 	  'hand-off file: amu_top/amu_top_\*.lib is listed but missing')
+	$(call expect_failure,check_handoff_corners,$(PYTHON) scripts/check_handoff.py \
+	  --notes $(CASES)/handoff_one_corner_missing/integration.rst --handoff $(CASES)/handoff_one_corner_missing/handoff,\
+	  'hand-off file: amu_bank/amu_bank_func_typical.sdc is listed but missing')
 	$(call expect_failure,check_top_pins,$(PYTHON) scripts/check_top_pins.py $(CASES)/top_pins_one_outside.def \
 	  --bank-lef $(CASES)/amu_bank_outline.lef,\
 	  'south pins in the spine: 5 pins')
