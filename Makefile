@@ -55,7 +55,7 @@ help:
 	@echo "make ci               everything that CI runs"
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics, constraints and budgets of both levels"
-	@echo "make handoff-sdc      the hand-off's stand-alone constraints, timed against the project's (also check-handoff-sdc)"
+	@echo "make handoff-sdc      the hand-off's stand-alone constraints, timed against the project's (also check-handoff-sdc, handoff-sdc-faults)"
 	@echo "make release          sign-off's release bars on the ECO's levels (release-1.3: the base's)"
 
 lock:
@@ -169,7 +169,7 @@ handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
 	  $(HANDOFF_TOP_REPORTS)/flat_timing_*.rpt $(HANDOFF_TOP_REPORTS)/flat_arrivals_*.rpt \
 	  $(HANDOFF_TOP_REPORTS)/view_against_flat.rpt $(HANDOFF)/amu_top/
 
-	# Write the constraints of both levels, then read each in a clean session
+	# Write the constraints of both levels, check their timing on a moved port, then read each in a clean session
 	# A failure fails the target once every view is written.
 	rm -f build/handoff_sdc_failed
 	$(MAKE) --no-print-directory handoff-sdc || touch build/handoff_sdc_failed
@@ -196,7 +196,7 @@ handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
 	$(PYTHON) scripts/check_handoff.py --notes doc/integration.rst --handoff $(HANDOFF)
 	@status=0; \
 	if [ -e build/handoff_sdc_failed ]; then \
-	  echo "handoff: views in $(HANDOFF), but a constraint file failed to stand alone"; status=1; fi; \
+	  echo "handoff: views in $(HANDOFF), but a constraint file failed to stand alone or to time as the project's"; status=1; fi; \
 	if [ -e build/handoff_budgets_missed ]; then \
 	  echo "handoff: views in $(HANDOFF), but a flat share misses its budget ($(HANDOFF)/budgets.txt)"; status=1; fi; \
 	exit $$status

@@ -21,7 +21,7 @@ proc need {path} {
 # "none" where no path starts or ends at the port. The slacks come from the paths, because a port's own slack
 # property also counts required times that reach a port held constant by set_case_analysis.
 proc slacks {} {
-  set lines [list [format "worst %.6f %.6f" [worst_slack -max] [worst_slack -min]]]
+  set lines [list "worst [shown [worst_slack -max]] [shown [worst_slack -min]]"]
   set clock_ports [get_ports fab_clk]
   set ports 0
   foreach direction {input output} option {-from -to} {
@@ -34,7 +34,7 @@ proc slacks {} {
         set found [lmap path [find_timing_paths -path_delay $side $option $port -group_path_count 1] {
           get_property $path slack
         }]
-        lappend pair [expr {[llength $found] ? [format %.6f [tcl::mathfunc::min {*}$found]] : "none"}]
+        lappend pair [expr {[llength $found] ? [shown [tcl::mathfunc::min {*}$found]] : "none"}]
       }
       lappend lines [list port [get_full_name $port] {*}$pair]
       incr ports
@@ -80,6 +80,13 @@ proc gap {written project} {
     return [expr {abs($written - $project)}]
   }
   return Inf
+}
+
+proc shown {slack} {
+  if {[string is double -strict $slack]} {
+    return [format %.6f $slack]
+  }
+  return $slack
 }
 
 # Rounding allowed between the written file and the project's constraints
@@ -145,9 +152,10 @@ proc run {} {
     set largest 0.0
     set worst_differs 0
     set differing {}
+    set problems {}
     dict for {name pair} $project {
       if {![dict exists $figures $name]} {
-        puts "FAIL  $label at $process: port $name is timed under the project's constraints only"
+        lappend problems "port $name is timed under the project's constraints only"
         lappend differing $name
         continue
       }
@@ -157,31 +165,39 @@ proc run {} {
         if {$difference <= $tolerance} {
           continue
         }
+        set what [expr {$name eq "" ? "worst $check slack" : "port $name $check slack"}]
+        lappend problems "$what [shown $value] ps, the project's [shown $source_value] ps"
         if {$name eq ""} {
-          puts "FAIL  $label at $process: worst $check slack $value ps, the project's $source_value ps"
           set worst_differs 1
         } else {
-          puts "FAIL  $label at $process: port $name $check slack $value ps, the project's $source_value ps"
           lappend differing $name
         }
       }
     }
     foreach name [dict keys $figures] {
       if {![dict exists $project $name]} {
-        puts "FAIL  $label at $process: port $name is timed under the written constraints only"
+        lappend problems "port $name is timed under the written constraints only"
         lappend differing $name
       }
     }
 
-    # Report the largest difference
+    # Report the first differences and the largest
+    foreach problem [lrange $problems 0 9] {
+      puts "FAIL  $label at $process: $problem"
+    }
+    if {[llength $problems] > 10} {
+      puts "handoff-sdc: $label at $process: [expr {[llength $problems] - 10}] more differences"
+    }
     set ports [expr {[dict size $project] - 1}]
     puts [format "handoff-sdc: %s at %s: setup WNS %s ps, hold WNS %s ps, %d ports" \
       $label $process {*}[dict get $figures ""] $ports]
     set count [llength [lsort -unique $differing]]
     if {$count || $worst_differs} {
-      set what [expr {$count == 1 ? "1 port differs" : "$count ports differ"}]
+      set what [expr {$count == 1 ? "1 port" : "$count ports"}]
       if {$worst_differs} {
-        append what ", and the worst slacks"
+        set what [expr {$count ? "$what and the worst slacks differ" : "the worst slacks differ"}]
+      } else {
+        append what [expr {$count == 1 ? " differs" : " differ"}]
       }
       puts [format "FAIL  %s timing at %s: %s from the project's constraints, largest difference %.6f ps (at most %.6f ps)" \
         $label $process $what $largest $tolerance]

@@ -127,7 +127,7 @@ under Sign-off of the ECO.
 |---|---|
 | `make signoff` | both levels to GDS from a clean checkout, revision 2 applied as an ECO on the routed databases, sign-off of all four and the own checks (`SIGNOFF_ARGS=--record` rewrites the figures that later runs are held to) |
 | `make release` | sign-off's release bars on the ECO's levels of the last build, with nothing open (`make release-1.3` for the base's) |
-| `make handoff` | release 1.4's views that the integration notes list, in `build/handoff`, failing if one is missing, a constraint file does not read alone or a flat share misses its budget (`HANDOFF_RELEASE=1.3` for the base's) |
+| `make handoff` | release 1.4's views that the integration notes list, in `build/handoff`, failing if one is missing, a constraint file does not read alone or times differently from the project's constraints, or a flat share misses its budget (`HANDOFF_RELEASE=1.3` for the base's) |
 | `make model` | the Murphi models, outside CI |
 | `make bench`, `make mutants` | the testbench, and its mutation and coverage runs, through sign-off |
 | `make synth`, `make bank_layout`, `make top_layout` | synthesis, and floorplan to placement of each level |
