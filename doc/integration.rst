@@ -12,7 +12,9 @@ Views
 
 ``make handoff`` builds both levels from the sources and collects their views
 in ``build/handoff``. It fails if a file of this table is missing or empty, or
-if the folder holds a file that the table does not list.
+if the folder holds a file that the table does not list. A name with braces
+stands for one file for each name in them, so ``amu_bank_{slow,typical,fast}.lib``
+is three files.
 
 ===================================================  ==================================================================
 File                                                 Content
@@ -156,18 +158,34 @@ synchronizer, which takes both of its edges.
 
 The constraint files of the hand-off stand alone. Each reads in a timer session
 that holds only the level's netlist, the kit's libraries and, for the top, the
-bank's timing view. They were written by the timer from the project's
-constraints once these had been resolved on the routed layout, so every input
-and output delay counts from the clock pin of the register nearest the mean
-clock arrival (``-reference_pin``), at SS for functional mode and at FF for
-scan shift. The project's constraints pick that register afresh at each
-corner, so at the other corner the port slacks can differ from theirs by a few
-ps (3.4 ps at most in run 29). ``make handoff-sdc`` writes them again from the
-layout and times each level with both files, and ``make check-handoff-sdc``
-reads each of them at SS, TT and FF. To time scan shift, read the kit's
-sequential libraries with the clock gates' conditional fall arc from ``CLK`` to
-``GCLK`` made unconditional, as the check does. As shipped, the timer stops the
-rising clock edge at every clock gate while ``scan_en`` is held high.
+bank's timing view. There is one file for each level, mode and corner, and you
+time each corner with its own file (``amu_top_func_slow.sdc`` with
+``amu_top_slow.lib`` and the kit's SS libraries, and so on). The files were
+written by the timer from the project's constraints once these had been
+resolved on the routed layout at that corner, so every input and output delay
+counts from the clock pin of the register nearest that corner's mean clock
+arrival (``-reference_pin``). That register is a different one at SS, TT and FF
+in both levels, so a single file can be exact at one corner only. On release
+1.4 the functional files of SS, read at TT or FF, move port slack against the
+project's constraints by up to 3.4 ps in the bank and 0.7 ps in the top.
+
+``make handoff-sdc`` writes the files again from the layout and times each
+level at each corner twice, with the project's constraints and with the
+written file alone. It fails unless the worst setup and hold slacks, and the
+worst setup and hold slack of the paths from every input and to every output
+port, agree within the rounding of the written times. The timer writes times
+in ps with four decimals, and a port's slack adds three of them (the period,
+the uncertainty and the port's delay), so with the compared slacks kept to six
+decimals the limit is 0.000151 ps. On run 30's
+layouts of releases 1.3 and 1.4 no slack differed at all (commit bd78896).
+``make handoff`` also moves one port's hold budget by 1 ps in a copy of a
+written file and fails unless the check catches it. ``make check-handoff-sdc``
+reads each file at its own corner in a clean session.
+
+To time scan shift, read the kit's sequential libraries with the clock gates'
+conditional fall arc from ``CLK`` to ``GCLK`` made unconditional, as the check
+does. As shipped, the timer stops the rising clock edge at every clock gate
+while ``scan_en`` is held high.
 
 Power
 -----
