@@ -814,10 +814,11 @@ run of both ECO levels.
 - The model passes each lock-table write to the testbench, which finds the
   nine models of each bank by their instance paths and compares every write,
   in order for each line, with the entry that the reference model expects
-  after the operation (see "Memories"). A waiter's bit is accepted set or
-  clear when its time-out response comes three or more cycles after the
-  write, since the time-out may then have been decided at or after the
-  write's edge. A write that no operation explains, an expected write never
+  after the operation (see "Memories"). The reference model drops a waiter
+  when it sees the time-out's response, so a waiter that it has dropped is
+  accepted set or clear when that response came three or more cycles after
+  the write, since the time-out may then have been decided at or after the
+  write's edge. A waiter that the model still holds must be set. A write that no operation explains, an expected write never
   seen, a mask other than one line's half, or a pipeline write in reset
   fails the run.
 - The testbench checks that the sweep writes only zeros, only at the edges
@@ -837,9 +838,10 @@ CI runs the ECO's lock, design, bench, mutants and coverage once, on the
 patched copy at the top, since the bank's bench is the same testbench on the
 same RTL. For the same reason the base's bank configuration is now held to
 its lock and design checks only, and its bench runs once, in the top's mutant
-run. Each mutant run takes about 6.5 minutes (bench 62 to 68 s, mutants 310
-s). On 46a8d4a ``.ci/run`` passed from a fresh clone in 693 s (11.6 minutes),
-with a load average of 9.1 from other runs before it and 24.0 at its end. Its
-steps ran side by side on 15 cores, with the release proofs on 2 threads, the
-base's mutant run on 5, synthesis and the layout steps on 8, then the ECO's
-mutant run on the same 8, and the short checks on the threads left over.
+run. The steps run side by side on 15 cores, with the release proofs on 2
+threads, the base's mutant run on 5, synthesis and the layout steps on 8, then
+the ECO's mutant run on the same 8, and the short checks on the threads left
+over. On e8e8aa6 ``.ci/run`` passed from a fresh clone with ``HOME`` unset in
+852 s (14.2 minutes), on a machine otherwise idle (load average 0.6 before
+it). The release proofs set that time (851 s), and the two mutant runs took
+521 s and 496 s beside them.

@@ -329,13 +329,15 @@ diff -ruN a/tb/amu_ref_pkg.sv b/tb/amu_ref_pkg.sv
 diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
 --- a/tb/amu_tb.sv
 +++ b/tb/amu_tb.sv
-@@ -115,13 +115,31 @@
+@@ -115,13 +115,33 @@
  
    event cycle_done;
  
 +  // Lock-table writes seen at the register file models
 +  // A time-out is decided at least LOCK_TO_RESPONSE cycles before its response is presented, as is any
-+  // operation's lock-table write, so a waiter whose time-out response comes later may be in the write.
++  // operation's lock-table write. The model drops a waiter when it sees the time-out's response, which can
++  // be after a write that still held it, so a waiter that the model has dropped and whose time-out response
++  // came that late may be in the write. A waiter that the model still holds must be.
 +  localparam int LOCK_TO_RESPONSE = 3;
 +  localparam int BANK_RESET_EDGES = 5;
 +  int lock_macro_bank [int];
@@ -362,7 +364,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        #(period_ns / 2.0) fab_clk = 0;
      end
    end
-@@ -243,6 +261,7 @@
+@@ -243,6 +263,7 @@
          ok = 1;
          if (!t.is_parked) ok = model.park(t, k, pending_acquires(t));
          if (ok) ok = model.timeout(t, value, k);
@@ -370,7 +372,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        end
        default: begin
          resolve_before(t, k);
-@@ -277,6 +296,12 @@
+@@ -277,6 +298,12 @@
        showing[p] = null;
        for (int b = 0; b < 8; b++) unresolved[p][b].delete();
      end
@@ -383,7 +385,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      for (int h = 0; h < 16; h++) begin
        tag_busy[h] = '0;
        for (int g = 0; g < 1024; g++) by_tag[h][g] = null;
-@@ -287,6 +312,134 @@
+@@ -287,6 +314,134 @@
      model.reset();
    endfunction
  
@@ -500,7 +502,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
 +        longint presented = model.lock_write_responses[l].pop_front();
 +        bit [31:0] either = 0;
 +        for (int h = 0; h < 16; h++)
-+          if (timeout_presented[l][h] >= when + LOCK_TO_RESPONSE) either[11 + h] = 1;
++          if (!expected[11 + h] && timeout_presented[l][h] >= when + LOCK_TO_RESPONSE) either[11 + h] = 1;
 +        lock_writes_checked++;
 +        if (presented >= 0 && presented - when < write_to_response) write_to_response = presented - when;
 +        if (presented >= 0 && presented - when < LOCK_TO_RESPONSE)
@@ -518,7 +520,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Drive the inputs for the next edge
    task automatic drive();
      for (int p = 0; p < 4; p++) begin
-@@ -347,6 +500,10 @@
+@@ -347,6 +502,10 @@
      longint k = cycle;
      bit [7:0] bank_mask = 0;
  
@@ -529,7 +531,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      if (flushing && reset_low && k >= reset_fall + 3) begin
        flush_all();
        flushing = 0;
-@@ -416,6 +573,8 @@
+@@ -416,6 +575,8 @@
        end
      end
  
@@ -538,7 +540,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      // Follow the AHB data phase
      if (ahb_state == 1) begin
        if (ahb_hreadyout === 1) begin
-@@ -524,6 +683,13 @@
+@@ -524,6 +685,13 @@
        fail($sformatf("%s: latency %0d, expected %0d", what, t.transferred - t.accepted, latency));
    endtask
  
@@ -552,7 +554,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Run AHB transfers
    task automatic ahb_transfer(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size = 3'd2);
      ahb_req_address = address;
-@@ -957,9 +1123,10 @@
+@@ -957,9 +1125,10 @@
      run(0, holder);
      expect_status(holder, 0, "acquire of a free line");
      expect_value(holder, 0, "acquire of a free line");
@@ -564,7 +566,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      expect_value(t, 64'h11, "owner acquires again");
      b_wait = acquire(2, lock, 1, 64'h22);
      send(0, b_wait);
-@@ -981,7 +1148,7 @@
+@@ -981,7 +1150,7 @@
      expect_value(t, 64'h11, "Swap on a held lock word");
      t = acquire(1, lock, 1, 64'h13);
      run(0, t);
@@ -573,7 +575,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      expect_value(t, 64'h77, "owner after a foreign Swap");
      t = acquire(7, lock ^ 16'h0008, 1, 64'h5);
      run(0, t);
-@@ -1196,13 +1363,15 @@
+@@ -1196,13 +1365,15 @@
        refused = acquire(0, first, 0, 64'h1);
        other = acquire(0, second, 0, 64'h1);
        send(0, win);
@@ -591,7 +593,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        expect_value(refused, 1, "row counterexample, owner's second acquire");
        expect_status(other, 0, "row counterexample, acquire of the other line");
        expect_value(other, 0, "row counterexample, acquire of the other line");
-@@ -1285,6 +1454,317 @@
+@@ -1285,6 +1456,317 @@
                     model.handoff_count, model.timeout_count, model.refused_count));
    endtask
  
@@ -909,7 +911,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Park one CAS behind a holder
    task automatic hold_and_park(int bank, int line, output amu_txn waiter, input int host = 2);
      bit [15:0] line_address = place(bank, line, 0, 0);
-@@ -1778,7 +2258,10 @@
+@@ -1778,7 +2260,10 @@
        wait_done(w);
      end
      configure(REG_PARK_TIMEOUT, 30);
@@ -920,7 +922,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      send(0, make(3'd6, 1, 4'd5, place(4, 9, 0, 0), 0));
      send(0, make(OP_SWAP, 1, 4'd5, place(4, 9, 0, 0) | 16'h2, 0));
      drain();
-@@ -1995,6 +2478,25 @@
+@@ -1995,6 +2480,25 @@
      drain();
    endtask
  
@@ -946,7 +948,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
    // Stop a hung run
    initial begin
      longint limit;
-@@ -2025,6 +2527,10 @@
+@@ -2025,6 +2529,10 @@
      next_id = 0;
      transfers_total = 0;
      record_banks = 0;
@@ -957,7 +959,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
      last_transfer_cycle = 0;
      ahb_go = 0;
      ahb_state = 0;
-@@ -2079,6 +2585,7 @@
+@@ -2079,6 +2587,7 @@
        "random": test_random();
        "errors": test_errors();
        "locks": test_locks();
@@ -965,7 +967,7 @@ diff -ruN a/tb/amu_tb.sv b/tb/amu_tb.sv
        "timeouts": test_timeouts();
        "hotline": test_hotline();
        "ahb": test_ahb();
-@@ -2090,6 +2597,7 @@
+@@ -2090,6 +2599,7 @@
      if (outstanding() != 0) fail("requests left outstanding at the end");
      for (int b = 0; b < 8; b++)
        if (model.expected_handoff[b] != null) fail($sformatf("bank %0d hand-off never presented", b));
