@@ -176,8 +176,8 @@ worst setup and hold slack of the paths from every input and to every output
 port, agree within the rounding of the written times. The timer writes times
 in ps with four decimals, and a port's slack adds three of them (the period,
 the uncertainty and the port's delay), so with the compared slacks kept to six
-decimals the limit is 0.000151 ps. On run 30's
-layouts of releases 1.3 and 1.4 no slack differed at all (commit bd78896).
+decimals the limit is 0.000151 ps. On run 32's layouts of release 1.4 and run
+30's of release 1.3 no slack differed at all.
 ``make handoff`` also moves one port's hold budget by 1 ps in a copy of a
 written file and fails unless the check catches it. ``make check-handoff-sdc``
 reads each file at its own corner in a clean session.

@@ -493,3 +493,27 @@ sign-off's record check holds later runs within 2% of it.
      - 17,606 and 9 macros; 31,582 and 8 banks; 185.8 mW
      - as run 29
      - :doc:`release_1_4`, ``signoff_run30_amu_bank_eco.txt``, ``signoff_run30_amu_top_eco.txt``
+   * - 31
+     - 35ce52c
+     - both
+     - ``make signoff`` from a clean checkout into an empty build folder, with the register file checks in revision 2's testbench: layouts equal to run 30's, SIGNOFF PASS at ``amu_bank_eco`` and ``amu_top_eco`` (bank mutants 27 of 30), SIGNOFF OPEN at the base's two on its pending rows, own checks passed twice; ``make release`` and ``make handoff`` on e8e8aa6 passed
+     - bank +22.1, top +28.1 (sign-off), +17.2 (flat)
+     - 0
+     - bank +9.7, top +9.5 (sign-off), +10.0 (flat)
+     - start's 5 and 63 edges, none on the ECO's nets
+     - 0
+     - 17,606 and 9 macros; 31,582 and 8 banks; 185.8 mW
+     - as run 29
+     - :doc:`release_1_4_signoff`, ``signoff_run31_amu_bank_eco.txt``, ``signoff_run31_amu_top_eco.txt``
+   * - 32
+     - c2600ad
+     - both
+     - ``make signoff`` from a clean checkout into an empty build folder, with the narrowed waiter allowance of the lock-table check: layouts equal to run 31's, SIGNOFF PASS at ``amu_bank_eco`` and ``amu_top_eco``, SIGNOFF OPEN at the base's two on its pending rows, own checks passed twice; ``make release`` and ``make handoff`` on c2600ad passed; the sign-off of release 1.4
+     - bank +22.1, top +28.1 (sign-off), +17.2 (flat)
+     - 0
+     - bank +9.7, top +9.5 (sign-off), +10.0 (flat)
+     - start's 5 and 63 edges, none on the ECO's nets
+     - 0
+     - 17,606 and 9 macros; 31,582 and 8 banks; 185.8 mW
+     - as run 29
+     - :doc:`release_1_4_signoff`, ``signoff_run32_amu_bank_eco.txt``, ``signoff_run32_amu_top_eco.txt``

@@ -13,7 +13,7 @@ around a spine. It runs on one clock, `fab_clk`. The specification asks for
 0.9 GHz, and releases 1.3 and 1.4 are built for a 1.0 GHz speed grade.
 Release 1.4 is revision 2 of the function (an owner's failed acquire is a
 plain failed CAS, and `ID` reads 0x414D5502), made as an ECO of six cells on
-release 1.3's routed layout.
+release 1.3's routed layout, and is signed off at 1.000 ns.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
@@ -22,7 +22,7 @@ on a clean checkout of commit 62f0165).
 
 ## Targets
 
-| Target | Specification | Release 1.1, run 19 (62f0165, signed off) | Release 1.4, run 30 (b152707, 1.000 ns) |
+| Target | Specification | Release 1.1, revision 1, run 19 (62f0165, signed off at 0.9 GHz) | Release 1.4, revision 2, run 32 (c2600ad, signed off at 1.0 GHz) |
 |---|---|---|---|
 | Setup at SS, bank / top / flat | 0.9 GHz at SS | +55.4 / +12.5 / +4.6 ps at 1.111 ns | +22.1 / +28.1 / +17.2 ps at 1.000 ns |
 | Hold at FF, bank / top / flat | at SS and FF | +16.7 / +18.2 / +17.5 ps | +9.7 / +9.5 / +10.0 ps |
@@ -50,7 +50,7 @@ register file is counted as 1.2 mW for IR.
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
-| 1.4, revision 2, not signed off | b152707 | 30 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 83.3% on revision 2's draw (open) |
+| 1.4, revision 2 | c2600ad | 32 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 90% on revision 2's draw with the register file checks (83.3% in run 30, from b152707) |
 | 1.3, 1.0 GHz, not signed off | 5eb5c3f | 29 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.8 mW; top setup +27.9 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; static drop 0.96% top, 0.15% bank; 172,417 cells placed; bank mutants 83.3% (open) |
 | 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
@@ -58,7 +58,7 @@ register file is counted as 1.2 mW for IR.
 
 Each release is built from its own commit, and its run record in
 [runs/](runs/README.rst) gives what changed, its figures and its open items:
-"Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
+"Release 1.4: register file checks and sign-off", "Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
 top" (1.1) and "Closure on the fixed outline" (1.0). On later commits
 `TOP_OUTLINE=wide` still builds release 1.0's outline in place of the default
 `compact`, but the top's sign-off configuration holds the compact die's supply
@@ -66,18 +66,19 @@ feed points and die-area goal.
 
 ## Open items
 
-Release 1.1 is the signed-off release, because only `SIGNOFF PASS` at every
-level counts as signed off and run 19 gave it at both levels. Releases 1.2,
-1.3 and 1.4 give `SIGNOFF OPEN` on the rows of `signoff/pending`:
+Only `SIGNOFF PASS` at every level counts as signed off. Release 1.4 is the
+signed-off release of revision 2 at 1.000 ns: run 32 gave it at `amu_bank_eco`
+and `amu_top_eco`, the own checks passed on the ECO's files, and `make
+release` passed on that build. Release 1.1 stays the signed-off release of
+revision 1 at 0.9 GHz (run 19). Releases 1.2 and 1.3 give `SIGNOFF OPEN` on
+the rows of `signoff/pending`:
 
 - `amu_bank:mutants` is 83.3% (25 of 30 caught, 85% required) on the draw of
   release 1.2, whose bank RTL release 1.3 keeps. No survivor changes what the
-  ports show in a zero-delay simulation, and the testbench is frozen.
-- `amu_bank_eco:mutants` is 83.3% (25 of 30) on revision 2's own draw, whose
-  five survivors change nothing at the ports either, so the patched testbench
-  cannot reach them. The top's draw of revision 2 passes (27 of 30).
-- `amu_top:levels` and `amu_top_eco:levels` fail while their bank's report is
-  not a pass.
+  ports show in a zero-delay simulation, and release 1.3's testbench is
+  frozen, so the register file checks of revision 2's testbench do not reach
+  it.
+- `amu_top:levels` fails while the bank's report is not a pass.
 
 These weaknesses are known and stay open:
 
@@ -93,6 +94,11 @@ These weaknesses are known and stay open:
   south end overflowed global routing or traded one port class for another.
 - The Murphi models check deadlock only, and the pipeline model leaves out
   releases by FetchAdd, which the lock rules model checks.
+- Revision 2's testbench does not check the data macros' write masks
+  against the operation, so mutants that write a word back with its own value
+  survive (3 of the bank's 30).
+- The hand-off constraints are timed against the project's in single
+  precision, so their check rests on both sessions doing the same arithmetic.
 - Some release proofs hold `scan_en` low or start in reset
   ([Release proofs](proofs/README.rst) lists which).
 
