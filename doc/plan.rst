@@ -844,4 +844,4 @@ the ECO's mutant run on the same 8, and the short checks on the threads left
 over. On e8e8aa6 ``.ci/run`` passed from a fresh clone with ``HOME`` unset in
 852 s (14.2 minutes), on a machine otherwise idle (load average 0.6 before
 it). The release proofs set that time (851 s), and the two mutant runs took
-521 s and 496 s beside them.
+521 s and 496 s beside them. On e11583f it passed in 567 s the same way.

@@ -188,7 +188,8 @@ stopped the run at ``eco-source`` with the others stopped and exit code 2.
 ``.ci/run`` passed from a fresh clone of e8e8aa6 with ``HOME`` unset in 852 s
 (14.2 minutes), against 1,465 s before and the 20-minute aim, on a machine
 otherwise idle. The release proofs on their 2 threads set that time (851 s);
-the two mutant runs took 521 s and 496 s beside them.
+the two mutant runs took 521 s and 496 s beside them. On e11583f, the commit
+that records these runs, it passed in 567 s.
 
 Hand-off constraints
 --------------------
