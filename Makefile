@@ -20,10 +20,6 @@ include scripts/checks.mk
 # Proofs of the changed modules against release 1.1
 include proofs/proofs.mk
 
-# Revision 2 as an ECO
-include scripts/eco.mk
-include tools/eco.mk
-
 # Sign-off
 SIGNOFF_LEVELS := amu_bank amu_top
 SIGNOFF_FUNCTION := lock,design,bench
@@ -32,11 +28,11 @@ SIGNOFF_FUNCTION := lock,design,bench
 SIGNOFF_CORES ?=
 SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
-.PHONY: help lock bench design mutants mutants-eco early check-floorplan ci signoff own-checks
+.PHONY: help lock bench design mutants early check-floorplan ci signoff own-checks
 
 help:
 	@echo "make bench            testbench on the RTL through sign-off, both levels"
-	@echo "make mutants          mutation and coverage runs of the testbench at the top (mutants-eco: revision 2)"
+	@echo "make mutants          mutation and coverage runs of the testbench at the top"
 	@echo "make synth            synthesis of both levels"
 	@echo "make bank_layout      bank floorplan and placement"
 	@echo "make top_layout       top floorplan and placement"
@@ -56,7 +52,7 @@ help:
 	@echo "make signoff          every level to GDS, sign-off of both, and the own checks"
 	@echo "make handoff          GDS, LEF, Liberty, netlists, parasitics, constraints and budgets of both levels"
 	@echo "make handoff-sdc      the hand-off's stand-alone constraints, timed against the project's (also check-handoff-sdc, handoff-sdc-faults)"
-	@echo "make release          sign-off's release bars on the ECO's levels (release-1.3: the base's)"
+	@echo "make release          sign-off's release bars on both levels"
 
 lock:
 	signoff lock
@@ -68,17 +64,11 @@ bench:
 	done
 
 # The bank's bench is the top's testbench on the same RTL, so CI runs it once, in the top's mutant run
-design: eco-source
+design:
 	signoff run signoff/amu_bank.toml --only lock,design --out build/signoff/amu_bank.design $(SIGNOFF_JOBS)
-	signoff run signoff/amu_bank_eco.toml --only lock,design --out build/signoff/amu_bank_eco.design $(SIGNOFF_JOBS)
 
 mutants:
 	signoff run signoff/amu_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top.mutants \
-	  $(SIGNOFF_JOBS)
-
-# Revision 2's testbench, mutant draw and coverage on the patched copy
-mutants-eco: eco-source
-	signoff run signoff/amu_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/amu_top_eco.mutants \
 	  $(SIGNOFF_JOBS)
 
 early: synth-top bank_detail_place
@@ -109,57 +99,32 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
 
-# Own checks on the ECO's final files, with the reset check on the patched sources
-# Scan is not touched by the ECO, so the chains are the base's, shifted through the ECO's layouts.
-ECO_FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank_eco/final/amu_bank.def CHECK_TOP_DEF=build/amu_top_eco/final/amu_top.def \
-  CHECK_BANK_CHAINS=build/amu_bank/layout/scan_chains_tree.txt CHECK_TOP_CHAINS=build/amu_top/layout/scan_chains_tree.txt \
-  CHECK_BANK_LEF=build/amu_bank_eco/abstract/amu_bank.lef CHECK_TOP_NETLIST=build/amu_top_eco/synth/amu_top.v \
-  CHECK_RTL=build/eco/src/rtl CHECK_RESET_BENCH=build/eco/src/tests/reset_xcheck_tb.sv CHECK_BANK_FINAL=build/amu_bank_eco/final CHECK_TOP_FINAL=build/amu_top_eco/final \
-  CHECK_TOP_REPORTS=build/amu_top_eco/reports CHECKS_WORK=build/checks_eco
-
-.PHONY: own-checks-eco
-own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks FINAL_CHECKS="$(ECO_FINAL_CHECKS)"
-
-# Both levels from the sources to GDS, then the ECO of both, sign-off of all four and the own checks on each
+# Both levels from the sources to GDS, sign-off of both and the own checks
 # SIGNOFF_ARGS=--record writes the figures that later runs are held to.
-signoff: bank_routed top_routed eco_routed
+signoff: bank_routed top_routed
 	@failed=""; \
 	signoff run signoff/amu_bank.toml $(SIGNOFF_ARGS) || failed="$$failed amu_bank"; \
 	signoff run signoff/amu_top.toml $(SIGNOFF_ARGS) || failed="$$failed amu_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	signoff run signoff/amu_bank_eco.toml $(SIGNOFF_ARGS) || failed="$$failed amu_bank_eco"; \
-	signoff run signoff/amu_top_eco.toml $(SIGNOFF_ARGS) || failed="$$failed amu_top_eco"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels, their ECO and the own checks passed"
+	echo "signoff: both levels and the own checks passed"
 
 # The release bars on the build of the last make signoff, with nothing open
-# Release 1.4 is revision 2, the ECO's levels; release-1.3 holds the base's levels to the same bars.
-.PHONY: release release-1.3
+.PHONY: release
 release:
-	signoff run signoff/amu_bank_eco.toml --release --out build/signoff/amu_bank_eco.release
-	signoff run signoff/amu_top_eco.toml --release --out build/signoff/amu_top_eco.release
-
-release-1.3:
 	signoff run signoff/amu_bank.toml --release --out build/signoff/amu_bank.release
 	signoff run signoff/amu_top.toml --release --out build/signoff/amu_top.release
 
 # Hand-off views of both levels
-# Release 1.4 hands off the ECO's levels; HANDOFF_RELEASE=1.3 hands off the base's from the same commit.
-HANDOFF_RELEASE ?= 1.4
-HANDOFF_LEVEL = $(if $(filter 1.3,$(HANDOFF_RELEASE)),,_eco)
 HANDOFF ?= build/handoff
-HANDOFF_BANK_FINAL ?= build/amu_bank$(HANDOFF_LEVEL)/final
-HANDOFF_BANK_VIEWS ?= build/amu_bank$(HANDOFF_LEVEL)/abstract
-HANDOFF_TOP_FINAL ?= build/amu_top$(HANDOFF_LEVEL)/final
-HANDOFF_TOP_VIEWS ?= build/amu_top$(HANDOFF_LEVEL)/abstract
-HANDOFF_TOP_REPORTS ?= build/amu_top$(HANDOFF_LEVEL)/reports
-HANDOFF_CHECKS = $(if $(HANDOFF_LEVEL),$(ECO_FINAL_CHECKS),$(FINAL_CHECKS))
-HANDOFF_CHECKS_WORK = $(if $(HANDOFF_LEVEL),build/checks_eco,$(CHECKS_WORK))
+HANDOFF_BANK_FINAL ?= build/amu_bank/final
+HANDOFF_BANK_VIEWS ?= build/amu_bank/abstract
+HANDOFF_TOP_FINAL ?= build/amu_top/final
+HANDOFF_TOP_VIEWS ?= build/amu_top/abstract
+HANDOFF_TOP_REPORTS ?= build/amu_top/reports
 
 .PHONY: handoff
-handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
+handoff: bank_routed top_routed
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/amu_bank $(HANDOFF)/amu_top
 	cp $(HANDOFF_BANK_FINAL)/amu_bank.gds $(HANDOFF_BANK_FINAL)/amu_bank.v $(HANDOFF_BANK_FINAL)/amu_bank.spef \
@@ -185,10 +150,10 @@ handoff: bank_routed top_routed $(if $(HANDOFF_LEVEL),eco_routed eco-source)
 	  --def $(HANDOFF_TOP_FINAL)/amu_top.def --out $(HANDOFF)/budgets.txt || touch build/handoff_budgets_missed
 
 	# Add the insertion-delay report and the testbench's latency of each bank
-	$(MAKE) --no-print-directory insertion-delay $(HANDOFF_CHECKS)
-	cp $(HANDOFF_CHECKS_WORK)/insertion_delay_top.rpt $(HANDOFF)/amu_top/
-	signoff run signoff/amu_top$(HANDOFF_LEVEL).toml --only lock,design,bench --out build/signoff/amu_top$(HANDOFF_LEVEL).handoff
-	grep -E "^latency bank|FIGURE latency" "build/signoff/amu_top$(HANDOFF_LEVEL).handoff/bench/run.test=latency.log" \
+	$(MAKE) --no-print-directory insertion-delay $(FINAL_CHECKS)
+	cp $(CHECKS_WORK)/insertion_delay_top.rpt $(HANDOFF)/amu_top/
+	signoff run signoff/amu_top.toml --only lock,design,bench --out build/signoff/amu_top.handoff
+	grep -E "^latency bank|FIGURE latency" "build/signoff/amu_top.handoff/bench/run.test=latency.log" \
 	  > $(HANDOFF)/amu_top/latency_per_bank.txt
 	test $$(grep -c "^latency bank" $(HANDOFF)/amu_top/latency_per_bank.txt) -eq 8
 

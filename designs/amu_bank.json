@@ -35,6 +35,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=locks",
+      "+test=owner",
       "+test=timeouts",
       "+test=errors",
       "+test=ahb",

@@ -34,6 +34,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=locks",
+      "+test=owner",
       "+test=timeouts",
       "+test=errors",
       "+test=ahb",

@@ -62,12 +62,11 @@ input changes earlier than 19.2 ps before the bank's mean clock at FF. The
 budget table was written again on release 1.4's ECO'd levels (run 30). No
 share moved by more than 0.1 ps.
 
-``make handoff`` delivers release 1.4, revision 2, which is release 1.3's
-layout with the ECO's six cells (see the interface specification, section
-"Revisions"). Its pins, outline, abstract and clock tree are release 1.3's, so
-a chip that has integrated release 1.3 takes its views in place.
-``make handoff HANDOFF_RELEASE=1.3`` delivers release 1.3 from the same
-commit.
+``make handoff`` delivers the levels that ``make signoff`` built from the
+same commit, revision 2 in the RTL (see the interface specification, section
+"Revisions"). Release 1.4, release 1.3's layout with the ECO's six cells, is
+delivered from its own commit (c2600ad). Pins, outline and budgets are
+release 1.3's in every later release.
 
 How the top's views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,11 +172,7 @@ Revision 2
 
 Revision 2 (see the interface specification, section "Revisions") answers an
 owner's acquire that fails on its held lock word as an ordinary failed CAS,
-status 0 with the lock word's value. Both models take it in the ECO's patch,
-which the models read from the patched copy::
-
-    make eco-source
-    cd build/eco/src && make -f model/model.mk model
+status 0 with the lock word's value. Both models take it, and ``make model`` checks revision 2.
 
 The lock rules model now asserts that status 2 never goes to the line's owner
 and that the owner's failed acquire always gets status 0. The pipeline model

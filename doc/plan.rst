@@ -731,82 +731,58 @@ a leaf boundary (about 250 links in a bank and 160 at the top), and the other
 links have no skew to repair. LVT is the base flavour, SLVT is kept under 35% of cells,
 and RVT can recover leakage.
 
-Revision 2 as an ECO
---------------------
+Revision 2
+----------
 
 Revision 2 changes two combinational functions (see the interface
-specification, section "Revisions") and is made as an ECO on release 1.3's
-routed databases. The base's RTL, testbench and scripts stay as they are, so
-``make`` still builds release 1.3. The RTL, reference model, testbench, reset
-testbench and Murphi changes are one patch, ``eco/revision_2.patch``, which
-``make eco-source`` applies without fuzz to a copy under ``build/eco/src``. A
-patch that does not apply fails the target.
+specification, section "Revisions"). An owner's acquire that fails on its own
+held line is a plain failed CAS, and ``ID`` reads 0x414D5502. Release 1.4 made
+it as an ECO of six cells on release 1.3's routed databases, from a patch
+applied to a copy of the sources (see the run record "Release 1.4: revision 2
+as an ECO"). From release 2.0 revision 2 is in ``rtl/``, ``tb/``, ``sim/``,
+``model/`` and ``tests/``, and both levels are built from it.
 
-Gate change
-~~~~~~~~~~~
+In the bank, the refusal reaches exactly one register, status bit 1 of the
+response stage's operation payload, which is 1 only for status 2. Revision 2
+ANDs it with the compare of the requesting host and the forwarded owner that
+the parking rule already has. At the top, ``ID`` reaches the read data port
+combinationally from the registered data-phase address, and revision 2 sets
+bit 1 and clears bit 0 when that address is 0.
 
-The patched copy is synthesized with the base's synthesis script. That
-netlist is the equivalence reference of each ECO level and shows what the
-change needs, but synthesis restructures the whole level (the bank gains 4
-cells in 14,314, the top loses 91 in 19,781), so the routed netlist is changed
-by hand instead.
+The common ECO procedures stay for the next change made after masks:
+``flow/common/eco_cells.tcl`` (find, add, connect and place cells on a routed
+database), ``flow/common/eco_route.tcl`` (route only the changed nets),
+``flow/common/eco_picture.tcl`` and ``scripts/eco_source.py``, which applies
+a patch in ``eco/`` without fuzz to a copy of the sources.
 
-In the bank, the refusal reaches exactly one register: bit 79 of the
-response stage's operation payload, status bit 1, which is 1 only for status
-2. The compare of the requesting host with the forwarded owner already exists
-for the parking rule, as four exclusive-or gates joined by one OR gate, so
-revision 2's status bit is the old one ANDed with that compare. The ECO adds
-one AND gate in front of the register's D pin. The script finds the register
-by its name and the compare from the four ``b2_host`` registers, through their
-inverters to the exclusive-or gates and the one gate that joins them, and
-stops if the structure is not found exactly so.
+Release proofs of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the top, ``ID`` reaches the read data port combinationally from the
-registered data-phase address. Bit 1 must be set and bit 0 cleared when the
-address is 0. Two AND gates decode the ten address flops' inverted outputs,
-an AND-OR gate sets bit 1 and a NAND gate with an AND gate clears bit 0, each
-between the existing read-data logic and the port buffer. That is five cells.
+The release proofs compare each module changed since release 1.1 with that
+release's RTL. Revision 2 changes the answer of two of them on purpose, so
+each of those proofs assumes in every step that revision 2's case does not
+occur, on the reference side's signals:
 
-Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
+- ``amu_bank``: no acquire by the line's owner reaches the lock unit
+  (``u_lock.attempt`` with ``u_lock.host`` equal to ``u_lock.owner``);
+- ``amu_top``: the AHB slave's data-phase address is not the ``ID`` word.
 
-Each ECO stage reads the level's final database, takes the fill out of the
-rows, adds and connects the cells, and places each at the middle of the pins
-that it connects. Every start cell is locked while the legalizer moves only
-the new cells to free sites. The wires of the nets that the new cells join are
-removed, those nets alone are routed again in the global router's incremental
-mode and then by the detailed router, and the finish stage fills the rows
-again. Fill cells are named by their row and site, so the fill that comes back
-has the start's names and places except under the new cells. The global
-route's overflow is judged on the ECO's own nets: an edge over capacity that
-one of them passes fails the judgement, while the start's own overflow (63
-edges at the top, see the release 1.3 record) is reported beside it.
-
-The bank's ECO is made first. Its views (LEF, which stays equal to the base's,
-Liberty at each corner, GDS, netlist and parasitics) bind the top's ECO, and
-flat timing is run again on the two ECO'd levels.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``amu_bank_eco`` and ``amu_top_eco`` include the locked limits of their levels.
-Their ``[frozen]`` tables start from release 1.3's routed DEF and keep ports,
-pins, pin order, outline, the clock tree and the placement of every start
-cell. Both design descriptions take the RTL and the bench files from the
-patched copy, since the bank's bench is the top testbench with the top's RTL.
-The top's bank macro names the ECO'd bank's views and its run's report. The
-goals are no start cell moved or removed (fill aside, which sign-off does not
-count), at most 40 cells added in the bank and 20 at the top, and the base's
-power, cell and area goals.
+Everything else is compared with release 1.1 as before. Without its
+assumption the top's proof finds the ``ID`` read at step 0
+(``make prove-fault-amu_top_id_read``). The register file model now reports to
+the monitor package, whose queues the formal front end cannot elaborate
+(``read_slang`` stops on the queue index), so the proofs read release 1.2's
+model on the revised side. It holds the same storage and read statements, and
+the monitor only observes.
 
 Checks of the register files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 2's testbench also checks what the register files see, which the
-ports cannot show. The patch adds a monitor package to the macro model
-(``sim/amu_regfile_monitor.sv``), and the ECO's sign-off configurations name
-the patched model, so the checks run in every bench, gate-level and mutant
-run of both ECO levels.
+ports cannot show. The macro model reports to a monitor package
+(``sim/amu_regfile_monitor.sv``), which every list of the model names first
+(the sign-off configurations, the scan shift check and the testbench faults),
+so the checks run in every bench, gate-level and mutant run of both levels.
 
 - The model compares every rising edge at its read and write clock pins with
   the time of the last rising edge of ``fab_clk``, which the testbench sets
@@ -830,18 +806,6 @@ and routed netlists and in the mutant netlists, so no run goes unchecked. The
 bank's gate-level runs put its netlist in all eight places. The top's
 gate-level runs simulate the banks from their RTL, because the top's netlist
 holds them as macros. ``make check-own-faults`` runs the
-testbench on three wrong copies of the patched sources
-(``tests/cases/eco_fault_*.patch``): a waiter bit forced on, the write clock
+testbench on three wrong copies of the sources
+(``tests/cases/bench_fault_*.patch``): a waiter bit forced on, the write clock
 of data macro 1 inverted, and a hand-off count that is not incremented.
-
-CI runs the ECO's lock, design, bench, mutants and coverage once, on the
-patched copy at the top, since the bank's bench is the same testbench on the
-same RTL. For the same reason the base's bank configuration is now held to
-its lock and design checks only, and its bench runs once, in the top's mutant
-run. The steps run side by side on 15 cores, with the release proofs on 2
-threads, the base's mutant run on 5, synthesis and the layout steps on 8, then
-the ECO's mutant run on the same 8, and the short checks on the threads left
-over. On e8e8aa6 ``.ci/run`` passed from a fresh clone with ``HOME`` unset in
-852 s (14.2 minutes), on a machine otherwise idle (load average 0.6 before
-it). The release proofs set that time (851 s), and the two mutant runs took
-521 s and 496 s beside them. On e11583f it passed in 567 s the same way.

@@ -16,6 +16,15 @@ PROOF_TOP_SOURCES := rtl/top/amu_top.sv rtl/top/amu_ahb_slave.sv rtl/top/amu_ban
   rtl/top/amu_config_pipe.sv rtl/top/amu_event_pipe.sv rtl/top/amu_output_arbiter.sv rtl/top/amu_port_buffer.sv \
   rtl/top/amu_response_buffer.sv rtl/top/amu_round_robin.sv rtl/lib/amu_reset_sync.sv
 
+# The register file model of the testbench reports to a monitor package of queues, which the formal front end
+# cannot elaborate, so the revised side reads release 1.2's model, whose storage and read statements are the same.
+PROOF_MODEL := --replace sim/fakeregfile_128x64.sv=proofs/release_1_2/sim/fakeregfile_128x64.sv
+
+# Revision 2 answers an owner's acquire of its own held line and a read of the ID register differently on purpose,
+# so the bank's and the top's proofs keep those two cases out and compare all else with release 1.1.
+PROOF_NO_OWNER_ACQUIRE := --assume '(not (and [gold.u_lock.attempt] (= [gold.u_lock.host] [gold.u_lock.owner])))'
+PROOF_NO_ID_READ := --assume '(not (= [gold.u_ahb_slave.data_address] (_ bv0 10)))'
+
 # Options of the top's gated registers
 # Where a gate holds a register's only load condition, an open test enable loads it on every edge, so those
 # proofs hold scan_en low. Where a gated register keeps its power-up value until it is first loaded, the
@@ -36,14 +45,16 @@ prove-$(1):
 	$$(PROVE) $(1) $(2) --work $$(PROOFS_WORK) $(3)
 endef
 
+PROOF_TOP_OPTIONS := --depth 2 --black-box amu_bank $(PROOF_RESET) $(PROOF_SCAN_OFF) $(PROOF_TAIL) $(PROOF_MODEL)
+
 # Changed modules, one a line
-$(eval $(call release_proof,amu_sram_128x64,$(PROOF_SRAM)))
-$(eval $(call release_proof,amu_bank_memory,rtl/bank/amu_bank_memory.sv $(PROOF_SRAM)))
-$(eval $(call release_proof,amu_bank,rtl/amu_pkg.sv $(PROOF_BANK_SOURCES)))
+$(eval $(call release_proof,amu_sram_128x64,$(PROOF_SRAM),$(PROOF_MODEL)))
+$(eval $(call release_proof,amu_bank_memory,rtl/bank/amu_bank_memory.sv $(PROOF_SRAM),$(PROOF_MODEL)))
+$(eval $(call release_proof,amu_bank,rtl/amu_pkg.sv $(PROOF_BANK_SOURCES),$(PROOF_MODEL) $(PROOF_NO_OWNER_ACQUIRE)))
 $(eval $(call release_proof,amu_bank_arbiter,rtl/amu_pkg.sv rtl/top/amu_bank_arbiter.sv rtl/top/amu_round_robin.sv $(PROOF_GATE),--depth 2 $(PROOF_RESET)))
 $(eval $(call release_proof,amu_port_buffer,rtl/amu_pkg.sv rtl/top/amu_port_buffer.sv $(PROOF_GATE),--depth 2 $(PROOF_RESET) $(PROOF_SCAN_OFF) $(PROOF_TAIL)))
 $(eval $(call release_proof,amu_response_buffer,rtl/amu_pkg.sv rtl/top/amu_response_buffer.sv $(PROOF_GATE),$(PROOF_SCAN_OFF)))
-$(eval $(call release_proof,amu_top,rtl/amu_pkg.sv $(PROOF_TOP_SOURCES) $(PROOF_BANK_SOURCES),--depth 2 --black-box amu_bank $(PROOF_RESET) $(PROOF_SCAN_OFF) $(PROOF_TAIL)))
+$(eval $(call release_proof,amu_top,rtl/amu_pkg.sv $(PROOF_TOP_SOURCES) $(PROOF_BANK_SOURCES),$(PROOF_TOP_OPTIONS) $(PROOF_NO_ID_READ)))
 
 .PHONY: prove-release
 prove-release: $(addprefix prove-,$(PROOF_MODULES))
@@ -68,6 +79,13 @@ $(eval $(call release_fault,amu_bank_arbiter,rtl/top/amu_bank_arbiter.sv,bank_ar
 $(eval $(call release_fault,amu_port_buffer,rtl/top/amu_port_buffer.sv,port_buffer_head_gate_without_empty,4))
 $(eval $(call release_fault,amu_response_buffer,rtl/top/amu_response_buffer.sv,response_buffer_entry_gate_without_select,4))
 $(eval $(call release_fault,amu_top,rtl/top/amu_top.sv,top_response_test_enable_on_valid,8))
+
+# Without its assumption the top's proof must find revision 2's ID read
+PROOF_FAULTS += amu_top_id_read
+.PHONY: prove-fault-amu_top_id_read
+prove-fault-amu_top_id_read:
+	$(PROVE) amu_top $(PROOF_SOURCES_amu_top) --work $(PROOFS_WORK)/faults_id_read $(PROOF_TOP_OPTIONS) \
+	  --expect-counterexample --depth $(PROOF_FAULT_DEPTH) --port-depth 4
 
 .PHONY: prove-release-faults
 prove-release-faults: $(addprefix prove-fault-,$(PROOF_FAULTS))

@@ -254,6 +254,19 @@ def write_constraints(arguments, work):
         constant = ("true" if int(value) else "false") if width == 1 else f"#b{int(value):0{width}b}"
         always.append(f"assume (= [in_{name}] {constant})")
 
+    # Keep out a case that the revised side answers differently on purpose, named by the reference side's signals
+    for condition in arguments.assume:
+        signals = re.findall(r"\[([^\]]+)\]", condition)
+        if not signals:
+            raise ProofError(f"--assume names no signal: {condition}")
+        for signal in signals:
+            side, _, name = signal.partition(".")
+            known = name in names["gold"] if side == "gold" else signal in names["inputs"]
+            if not known:
+                raise ProofError(f"--assume names no signal of the reference side or input: {signal}")
+        always.append(f"assume {condition}")
+        log(arguments.module, f"assumed in every step: {condition}")
+
     with open(os.path.join(work, "start.smtc"), "w") as handle:
         handle.write("\n".join(start + always) + "\n")
     with open(os.path.join(work, "invariant.smtc"), "w") as handle:
@@ -366,6 +379,8 @@ def main():
                         help="hold INPUT at VALUE in every step")
     parser.add_argument("--compare-when", action="append", default=[], metavar="STATE=CONDITION",
                         help="keep STATE equal only while CONDITION, of the same instance, is high")
+    parser.add_argument("--assume", action="append", default=[], metavar="CONDITION",
+                        help="hold CONDITION, an SMT-LIB term over [gold.NAME] and [in_NAME], in every step")
     parser.add_argument("--work", required=True)
     parser.add_argument("--depth", type=int, default=1)
     parser.add_argument("--port-depth", type=int, default=0,

@@ -81,8 +81,7 @@ define expect_failure
 	grep "^FAIL  " $(FAULTS_WORK)/$(1).log | sed "s/^FAIL  /PASS  $(1) caught: /"
 endef
 
-# The testbench faults are wrong copies of the patched sources, so the copy comes first
-check-own-faults: eco-source
+check-own-faults:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py bank \
 	  --bank-def $(CASES)/amu_bank_chain2_skips_a_flop.def \
 	  --bank-chains $(CASES)/amu_bank_chain2_skips_a_flop.chains.txt --work $(FAULTS_WORK)/scan_shift,\
@@ -127,15 +126,15 @@ check-own-faults: eco-source
 	  CHECK_WORK=$(FAULTS_WORK)/check_handoff_sdc $(TIMING_TOOL) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl,\
 	  'amu_bank shift sdc: get_ports scan_inn matches nothing')
 	$(call expect_failure,bench_waiter_mask,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
-	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_waiter_mask_bit_forced.patch --test locks \
+	  --source . --fault $(CASES)/bench_fault_waiter_mask_bit_forced.patch --test locks \
 	  --work $(FAULTS_WORK)/bench_waiter_mask,\
 	  'lock entry written')
 	$(call expect_failure,bench_write_clock,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
-	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_data_write_clock_inverted.patch --test latency \
+	  --source . --fault $(CASES)/bench_fault_data_write_clock_inverted.patch --test latency \
 	  --work $(FAULTS_WORK)/bench_write_clock,\
 	  'g_data\[1\].u_sram.u_macro: write clock rose')
 	$(call expect_failure,bench_handoff_count,BENCH_SIM='$(BENCH_SIM)' $(PYTHON) scripts/bench_faults.py \
-	  --source $(ECO_SRC) --fault $(CASES)/eco_fault_handoff_count_held.patch --test locks \
+	  --source . --fault $(CASES)/bench_fault_handoff_count_held.patch --test locks \
 	  --work $(FAULTS_WORK)/bench_handoff_count,\
 	  'lock entry written')
 	@echo "check-own-faults: every check failed on its bad input"

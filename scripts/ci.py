@@ -11,9 +11,8 @@ import time
 
 # Steps in order of priority: make target, threads, make variables that pin them, steps it waits for
 # Synthesis, equivalence and the bank's stages from the clock tree on run on 8 threads, the bank's placement
-# and the four-state simulator on 4, and a proof on 2 (base case and induction). The revision 2 mutant run
-# takes the 8 threads of the layout steps once they are done. A step that shares a prerequisite with another
-# waits for the step that builds it, so that no stage is built twice at once.
+# and the four-state simulator on 4, and a proof on 2 (base case and induction). A step that shares a
+# prerequisite with another waits for the step that builds it, so that no stage is built twice at once.
 STEPS = [
     ("prove-release", 2, [], []),
     ("mutants", 5, ["SIGNOFF_CORES=5"], []),
@@ -24,11 +23,9 @@ STEPS = [
     ("equiv-bank", 8, [], ["synth"]),
     ("check-floorplan", 1, [], ["bank_detail_place"]),
     ("flow-check-faults", 1, [], ["bank_detail_place"]),
-    ("eco-source", 1, [], []),
     ("lock", 1, [], []),
-    ("design", 2, ["SIGNOFF_CORES=2"], ["eco-source"]),
-    ("mutants-eco", 8, ["SIGNOFF_CORES=8"], ["eco-source"]),
-    ("check-own-faults", 4, [], ["eco-source"]),
+    ("design", 2, ["SIGNOFF_CORES=2"], []),
+    ("check-own-faults", 4, [], []),
     ("prove-release-faults", 2, [], []),
     ("prove-grade", 2, [], []),
     ("prove-grade-faults", 2, [], []),

@@ -258,7 +258,9 @@ def main():
             os.remove(trace)
         harness = os.path.join(work, "scan_shift_tb.sv")
         write_harness(harness, module, module_ports(netlists[-1], module), "fab_clk", cycles, args.seed, trace)
-        sources = [models, os.path.join(ROOT, "sim", f"{CLOCK_GATE}.sv"), os.path.join(ROOT, "sim", f"{MACRO}.sv")]
+        # The macro model reports to the monitor package, which must be compiled first
+        sources = [models, os.path.join(ROOT, "sim", f"{CLOCK_GATE}.sv"), os.path.join(ROOT, "sim", "amu_regfile_monitor.sv"),
+                   os.path.join(ROOT, "sim", f"{MACRO}.sv")]
         sources += netlists + [harness]
         build = os.path.join(work, "obj")
         log(f"building the simulation of {module} ({len(masters)} cell types)")

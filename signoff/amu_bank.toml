@@ -16,7 +16,7 @@ sdc = ["constraints/amu_bank_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["sim/amu_regfile_monitor.sv", "sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

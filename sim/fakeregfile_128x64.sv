@@ -13,6 +13,9 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] rows [128];
+  int          macro;
+
+  initial macro = amu_regfile_monitor::enrol($sformatf("%m"));
 
   // Write masked bits
   always_ff @(posedge wclk) begin
@@ -34,6 +37,29 @@ module fakeregfile_128x64 (
       rdata_out <= 'x;
     end else if (ren_in) begin
       rdata_out <= rows[raddr_in];
+    end
+  end
+
+  // Check every clock edge against the fabric clock
+  // A gated clock can start high at time 0, before any edge of the fabric clock, so that instant is not judged.
+  function automatic void check_clock(string pin);
+    if ($realtime == 0.0) return;
+    amu_regfile_monitor::clock_edges[macro]++;
+    if ($realtime != amu_regfile_monitor::clock_rise) begin
+      amu_regfile_monitor::faults.push_back($sformatf("%s: %s clock rose at %0.3f ns, the fabric clock last rose at %0.3f ns",
+                                                      amu_regfile_monitor::paths[macro], pin, $realtime,
+                                                      amu_regfile_monitor::clock_rise));
+    end
+  endfunction
+
+  always @(posedge rclk) check_clock("read");
+
+  always @(posedge wclk) check_clock("write");
+
+  // Publish writes to a watched macro
+  always @(posedge wclk) begin
+    if ($realtime > 0.0 && wen_in === 1'b1 && amu_regfile_monitor::watched[macro]) begin
+      amu_regfile_monitor::writes.push_back('{macro, waddr_in, wdata_in, wmask_in});
     end
   end
 

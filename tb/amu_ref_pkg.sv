@@ -30,7 +30,7 @@ package amu_ref_pkg;
   localparam bit [11:0] REG_PARK_TIMEOUTS = 12'h038;
   localparam bit [11:0] REG_ERRORS = 12'h03C;
 
-  localparam bit [31:0] ID_VALUE = 32'h414D_5501;
+  localparam bit [31:0] ID_VALUE = 32'h414D_5502;
 
   // One request and, once seen, its response
   class amu_txn;
@@ -154,6 +154,9 @@ package amu_ref_pkg;
     int handoffs [LINES];
     amu_txn waiters [8][$];
     amu_txn expected_handoff [8];
+    bit [31:0] lock_writes [LINES][$];
+    longint lock_write_responses [LINES][$];
+    int written_lines [$];
     amu_setting control;
     amu_setting host_enable;
     amu_setting aging_threshold;
@@ -168,6 +171,7 @@ package amu_ref_pkg;
     int park_count;
     int release_count;
     int acquire_count;
+    int owner_fail_count;
 
     function new();
       control = new();
@@ -187,7 +191,10 @@ package amu_ref_pkg;
         lock_half[i] = 0;
         lock_size[i] = 0;
         handoffs[i] = 0;
+        lock_writes[i].delete();
+        lock_write_responses[i].delete();
       end
+      written_lines.delete();
       for (int b = 0; b < 8; b++) begin
         waiters[b].delete();
         expected_handoff[b] = null;
@@ -269,6 +276,31 @@ package amu_ref_pkg;
       return 0;
     endfunction
 
+    // Hosts with a CAS parked on the line
+    function bit [15:0] waiter_mask(int bank, int line);
+      bit [15:0] mask = 0;
+      for (int i = 0; i < waiters[bank].size(); i++)
+        if (waiters[bank][i].line() == line) mask[waiters[bank][i].host] = 1;
+      return mask;
+    endfunction
+
+    // Lock-table entry that an operation on the line writes, after the model has applied it
+    // The cycle at which the writing operation's response was presented goes with it, -1 for a park.
+    function void expect_lock_write(int bank, int line, longint presented);
+      bit [31:0] entry = 0;
+      if (held[line]) begin
+        entry[31] = 1;
+        entry[30:27] = owner[line];
+        entry[26:11] = waiter_mask(bank, line);
+        entry[10:4] = 7'(handoffs[line]);
+        entry[3:1] = {lock_word[line], lock_half[line]};
+        entry[0] = lock_size[line];
+      end
+      lock_writes[line].push_back(entry);
+      lock_write_responses[line].push_back(presented);
+      written_lines.push_back(line);
+    endfunction
+
     // Whether the enables let the request through: bit 0 possible, bit 1 possible refusal
     function bit [1:0] enable_outcomes(amu_txn t, longint latest);
       bit [31:0] windows[$];
@@ -309,8 +341,8 @@ package amu_ref_pkg;
         else limit_shut = 1;
       result[0] = owner[l] != t.host && !has_parked(b, l, t.host) &&
                   waiters[b].size() < WAIT_ENTRIES && timeout_on && limit_open;
-      result[1] = owner[l] == t.host || has_parked(b, l, t.host) ||
-                  waiters[b].size() + pending >= WAIT_ENTRIES || timeout_off || limit_shut;
+      result[1] = owner[l] != t.host && (has_parked(b, l, t.host) ||
+                  waiters[b].size() + pending >= WAIT_ENTRIES || timeout_off || limit_shut);
       return result;
     endfunction
 
@@ -361,7 +393,23 @@ package amu_ref_pkg;
 
       old = read_word(t);
 
-      // Check an acquire that fails on the lock word of a held line
+      // Check the owner's acquire on its held lock word, which fails as an ordinary CAS and is not
+      // counted as a refusal
+      if (t.is_acquire() && on_lock_word(t) && owner[l] == t.host) begin
+        if (status != 0) begin
+          message = $sformatf("owner's acquire on its held lock word completed with status %0d, expected 0",
+                              status);
+          return 0;
+        end
+        if (value != old) begin
+          message = $sformatf("owner's failed acquire value 0x%016h, expected 0x%016h", value, old);
+          return 0;
+        end
+        owner_fail_count++;
+        return 1;
+      end
+
+      // Check an acquire of another host that fails on the lock word of a held line
       if (t.is_acquire() && on_lock_word(t)) begin
         parks = park_outcomes(t, now, pending, tmin, tmax);
         if (status != 2) begin
@@ -419,6 +467,7 @@ package amu_ref_pkg;
           held[l] = 0;
           handoffs[l] = 0;
         end
+        expect_lock_write(t.bank(), l, now);
       end
       else if (t.is_acquire() && !held[l] && old == 0) begin
         held[l] = 1;
@@ -428,6 +477,7 @@ package amu_ref_pkg;
         lock_size[l] = t.size[0];
         handoffs[l] = 0;
         acquire_count++;
+        expect_lock_write(t.bank(), l, now);
       end
       return message == "";
     endfunction
@@ -457,6 +507,7 @@ package amu_ref_pkg;
       t.timeout_max = tmax;
       waiters[t.bank()].push_back(t);
       park_count++;
+      expect_lock_write(t.bank(), t.line(), -1);
       return 1;
     endfunction
 

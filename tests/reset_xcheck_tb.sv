@@ -7,7 +7,7 @@ module reset_xcheck_tb;
   localparam int ENTRY_EDGES = 4;
   localparam int READY_EDGES = 8;
   localparam int RESPONSE_EDGES = 20;
-  localparam logic [31:0] ID_VALUE = 32'h414D_5501;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5502;
 
   logic         fab_clk = 1'b0;
   logic         fab_rst_n = 1'b0;

@@ -1,4 +1,4 @@
--- Bank pipeline, cycle level
+-- Bank pipeline, cycle level (revision 2)
 
 const
   HOSTS: 3;
@@ -8,6 +8,7 @@ const
   LIMIT: 1;          -- hand-off limit
   COUNT_TOP: 2;      -- stands for the saturated count of 127
   FORWARD_ROW: true; -- forward the whole lock row, not only the written entry
+  FORWARD_OWNER: true; -- the refusal's owner compare takes the forwarded entry, not the table's read
   WITH_ADD: false;   -- FetchAdd releases, left out to stay under five minutes
 
 type
@@ -145,9 +146,10 @@ begin
         parked := true;
         ref_queue[l].host[ref_queue[l].size] := h;
         ref_queue[l].size := ref_queue[l].size + 1;
-      else
+      elsif ref_lock[l].owner != h then
         status := 2;
       endif;
+      -- revision 2: the owner's own acquire fails as an ordinary CAS with status 0
     endif;
   case SWAP0_LOW: new.low := 0;
   case ADD_LOW: new.low := (ref_data[l].low + 1) % BASE;
@@ -179,7 +181,7 @@ var
   ref_status: Status; ref_value: Half; ref_parked: boolean; ref_handed: boolean; ref_winner: Host;
   live: array [Entry] of boolean; oldest: Choice; slot: Choice; freed: array [Entry] of boolean;
   parked_entry: Choice; data_written: boolean; lock_written: boolean; answers: 0 .. 3;
-  timed: Choice; parked_already: boolean; result: Done; next: Stage;
+  timed: Choice; parked_already: boolean; result: Done; next: Stage; is_owner: boolean;
 begin
   for e: Entry do freed[e] := false; end;
   parked_entry := WAIT;
@@ -255,14 +257,30 @@ begin
         for e: Entry do
           if slot = WAIT & (!buffer[e].valid | e = timed) then slot := e; endif;
         end;
+        -- The refusal compares the host with the owner of the forwarded entry. Read from the table
+        -- instead (FORWARD_OWNER false), the owner is stale one behind a lock write and unusable two
+        -- behind. The shortest counterexample (one thread) is a host acquiring a free line in
+        -- consecutive cycles: the second acquire reads the entry from before the first one's write
+        -- and gets status 2 ("status differs from the reference"). On four threads the first found
+        -- is a take one cycle behind an acquire of the row's other line, followed by the owner's
+        -- acquire, whose read is at that acquire's write edge ("unusable lock read used for the
+        -- owner"). A cleared entry holds owner 0, which stands for a host other than the three here.
+        if FORWARD_OWNER then
+          is_owner := entry.owner = z.host;
+        else
+          assert !z.row_poison "unusable lock read used for the owner";
+          is_owner := false;
+          if z.row[z.line].held then is_owner := z.row[z.line].owner = z.host; endif;
+        endif;
         if entry.owner != z.host & !parked_already & slot != WAIT
            & (LIMIT = 0 | entry.count < LIMIT) then
           parked := true;
           parked_entry := slot;
           lock_written := true;
-        else
+        elsif !is_owner then
           status := 2;
         endif;
+        -- revision 2: the owner's own acquire fails as an ordinary CAS with status 0
       endif;
     case SWAP0_LOW: new.low := 0; data_written := true;
     case ADD_LOW: new.low := (word.low + 1) % BASE; data_written := true;

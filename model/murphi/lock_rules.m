@@ -1,4 +1,4 @@
--- Lock rules, message level
+-- Lock rules, message level (revision 2)
 
 const
   HOSTS: 3;
@@ -305,9 +305,15 @@ ruleset h: Host; t: Tag; o: OpName; l: Line do
         buffer[e].tracked := old;
         queue[l].host[queue[l].size] := h;
         queue[l].size := queue[l].size + 1;
-      else
+      elsif lock[l].owner != h then
         assert old != 0 "refused acquire on a lock word of 0";
+        assert !(told[l].valid & told[l].host = h) "refusal for the host told it owns the line";
         respond(h, t, 2, old, o);
+      else
+        -- revision 2: the owner's own acquire fails as an ordinary CAS, not counted as a refusal
+        assert old != 0 "owner's failed acquire on a lock word of 0";
+        assert told[l].valid & told[l].host = h "ordinary failure for a host not told it owns the line";
+        respond(h, t, 0, old, o);
       endif;
       return;
     endif;

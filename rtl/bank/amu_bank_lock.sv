@@ -103,7 +103,8 @@ module amu_bank_lock
   assign below_limit = (handoff_limit == '0) | (count < handoff_limit);
   assign allowed     = (host != owner) & ~|(parked & ~expiring) & (|vacant) & (park_timeout != '0) & below_limit;
   assign park        = attempt & allowed;
-  assign refuse      = attempt & ~allowed;
+  // An owner's own acquire waits for nobody, so it fails as a plain CAS
+  assign refuse      = attempt & ~allowed & (host != owner);
 
   // Time out when no hand-off
   assign timeout = (|expiring) & ~handoff;

@@ -27,7 +27,7 @@ module amu_ahb_slave (
   output logic [6:0]  handoff_limit
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h414D_5501;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5502;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;

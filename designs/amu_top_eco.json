@@ -1,69 +1,0 @@
-{
-  "top": "amu_top",
-  "files": [
-    "build/eco/src/rtl/amu_pkg.sv",
-    "build/eco/src/rtl/lib/*.sv",
-    "build/eco/src/rtl/bank/*.sv",
-    "build/eco/src/rtl/top/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "fab_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "fab_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "amu_tb",
-    "files": [
-      "build/eco/src/tb/amu_ref_pkg.sv",
-      "build/eco/src/tb/amu_tb.sv"
-    ],
-    "inc": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=locks",
-      "+test=owner",
-      "+test=timeouts",
-      "+test=errors",
-      "+test=ahb",
-      "+test=reset",
-      "+test=hotline"
-    ]
-  },
-  "spec": [
-    "doc/interface.rst",
-    "doc/plan.rst"
-  ],
-  "model": "build/eco/src/tb/amu_ref_pkg.sv",
-  "macros": [
-    "fakeregfile_128x64",
-    "amu_bank"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/amu_top_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_atomics_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

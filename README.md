@@ -13,7 +13,9 @@ around a spine. It runs on one clock, `fab_clk`. The specification asks for
 0.9 GHz, and releases 1.3 and 1.4 are built for a 1.0 GHz speed grade.
 Release 1.4 is revision 2 of the function (an owner's failed acquire is a
 plain failed CAS, and `ID` reads 0x414D5502), made as an ECO of six cells on
-release 1.3's routed layout, and is signed off at 1.000 ns.
+release 1.3's routed layout, and is signed off at 1.000 ns. Revision 2 is now
+in the RTL of this commit, which is the base of release 2.0 (revision 2 with
+spare cell groups at both levels), not yet signed off.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
@@ -63,6 +65,13 @@ top" (1.1) and "Closure on the fixed outline" (1.0). On later commits
 `TOP_OUTLINE=wide` still builds release 1.0's outline in place of the default
 `compact`, but the top's sign-off configuration holds the compact die's supply
 feed points and die-area goal.
+
+Release 1.4 is rebuilt from its own commit. Check out c2600ad and run `make
+signoff`, which builds release 1.3's layouts, applies that commit's
+`eco/revision_2.patch` to a copy of the sources and makes the ECO on the
+routed databases; `make release` and `make handoff` then give release 1.4's
+bars and views. Later commits hold revision 2 in `rtl/` and no longer carry
+the patch, the ECO's level scripts or its sign-off configurations.
 
 ## Open items
 
@@ -116,7 +125,7 @@ The test command, which CI (`.ci/run`) runs, is:
     make ci
 
 It checks the lock files and runs the testbench, coverage and mutants through
-sign-off, revision 2's patched copy included. It synthesizes and places the
+sign-off. It synthesizes and places the
 bank, stopping on an unmatched constraint, an unconstrained endpoint, an
 illegal macro or an open supply, and proves that netlist equal to its RTL. It
 runs sign-off's early checks on both levels, holds the placed bank and the
@@ -127,13 +136,13 @@ cores, each on a pinned number of threads. Each step's log is kept in
 `build/ci/` and printed whole when the step ends, and the first step that
 fails, crashes or runs past its time-out stops the others and fails the run.
 The [Implementation plan](doc/plan.rst) gives the time and the thread plan
-under Sign-off of the ECO.
+under Release 2.0.
 
 | Command | Result |
 |---|---|
-| `make signoff` | both levels to GDS from a clean checkout, revision 2 applied as an ECO on the routed databases, sign-off of all four and the own checks (`SIGNOFF_ARGS=--record` rewrites the figures that later runs are held to) |
-| `make release` | sign-off's release bars on the ECO's levels of the last build, with nothing open (`make release-1.3` for the base's) |
-| `make handoff` | release 1.4's views that the integration notes list, in `build/handoff`, failing if one is missing, a constraint file does not read alone or times differently from the project's constraints, or a flat share misses its budget (`HANDOFF_RELEASE=1.3` for the base's) |
+| `make signoff` | both levels to GDS from a clean checkout, sign-off of both and the own checks (`SIGNOFF_ARGS=--record` rewrites the figures that later runs are held to) |
+| `make release` | sign-off's release bars on both levels of the last build, with nothing open |
+| `make handoff` | the views that the integration notes list, in `build/handoff`, failing if one is missing, a constraint file does not read alone or times differently from the project's constraints, or a flat share misses its budget |
 | `make model` | the Murphi models, outside CI |
 | `make bench`, `make mutants` | the testbench, and its mutation and coverage runs, through sign-off |
 | `make synth`, `make bank_layout`, `make top_layout` | synthesis, and floorplan to placement of each level |
@@ -144,7 +153,7 @@ The RTL is in `rtl/`, with the models of the register file and clock gate in
 `sim/`, the testbench and reference model in `tb/`, the constraints by level
 and mode in `constraints/` and the layout scripts in `flow/`. `scripts/` holds
 the project's checks, whose bad inputs are in `tests/cases/`, `signoff/` and
-`designs/` the sign-off configurations, and `eco/` revision 2's patch.
+`designs/` the sign-off configurations.
 
 ## Documents
 
