@@ -92,7 +92,7 @@ FINAL_CHECKS = CHECK_BANK_DEF=build/amu_bank/final/amu_bank.def CHECK_TOP_DEF=bu
 
 own-checks:
 	@failed=""; \
-	for target in scan-shift-bank scan-shift-top reset-xcheck check-targets check-flat-timing insertion-delay; do \
+	for target in scan-shift-bank scan-shift-top reset-xcheck check-targets check-flat-timing insertion-delay check-spares; do \
 	    echo "own-checks: $$target"; \
 	    $(MAKE) --no-print-directory $$target $(FINAL_CHECKS) || failed="$$failed $$target"; \
 	done; \

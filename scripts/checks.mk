@@ -18,6 +18,8 @@ CHECK_TOP_NETLIST ?= build/amu_top/synth/amu_top.v
 CHECK_RTL ?= rtl
 CHECK_RESET_BENCH ?= tests/reset_xcheck_tb.sv
 CHECK_TOP_REPORTS ?= build/amu_top/reports
+CHECK_BANK_PLAN ?= build/amu_bank/layout/spare_groups.txt
+CHECK_TOP_PLAN ?= build/amu_top/layout/spare_groups.txt
 
 CHECK_BANK_FINAL ?= build/amu_bank/final
 CHECK_TOP_FINAL ?= build/amu_top/final
@@ -30,7 +32,7 @@ INSERTION_ENV = env INSERTION_BANK_NETLIST=$(INSERTION_BANK_NETLIST) INSERTION_B
 TIMING_RUN = $(TIMING_TOOL) -no_init -no_splash -exit scripts/insertion_delay.tcl
 
 .PHONY: scan-shift-bank scan-shift-top reset-xcheck check-targets check-flat-timing insertion-delay insertion-delay-bank \
-  check-own-faults
+  check-spares check-own-faults
 
 scan-shift-bank:
 	$(PYTHON) scripts/scan_shift.py bank --bank-def $(CHECK_BANK_DEF) --bank-chains $(CHECK_BANK_CHAINS) \
@@ -57,6 +59,14 @@ insertion-delay:
 
 insertion-delay-bank:
 	$(INSERTION_ENV) INSERTION_LEVEL=bank INSERTION_REPORT=$(CHECKS_WORK)/insertion_delay_bank.rpt $(TIMING_RUN)
+
+# Spare groups of both levels, against the plans that the layout flows wrote
+check-spares:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_BANK_DEF) --level bank --items spares --plan $(CHECK_BANK_PLAN) \
+	  || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_TOP_DEF) --level top --plan $(CHECK_TOP_PLAN) || status=1; \
+	exit $$status
 
 # Each check must fail on its bad input, with the item that the input breaks
 FAULTS_WORK := $(CHECKS_WORK)/own_faults
@@ -137,6 +147,18 @@ check-own-faults:
 	  --source . --fault $(CASES)/bench_fault_handoff_count_held.patch --test locks \
 	  --work $(FAULTS_WORK)/bench_handoff_count,\
 	  'lock entry written')
+	$(call expect_failure,spare_mix,$(PYTHON) scripts/check_floorplan.py --items spares \
+	  $(CASES)/amu_bank_spare_group_lacks_nand4.def --plan $(CASES)/amu_bank_spare_groups.txt,\
+	  'bank spare mix: group 00 lacks nand4' 'bank spare places: spare_00_nand4 is missing')
+	$(call expect_failure,spare_outputs,$(PYTHON) scripts/check_floorplan.py --items spares \
+	  $(CASES)/amu_bank_spare_output_loaded.def --plan $(CASES)/amu_bank_spare_groups.txt,\
+	  'bank spare outputs: spare_00_nand2_0/Y loads reg_far/D')
+	$(call expect_failure,spare_clocks,$(PYTHON) scripts/check_floorplan.py --items spares \
+	  $(CASES)/amu_bank_spare_flop_unclocked.def --plan $(CASES)/amu_bank_spare_groups.txt,\
+	  'bank spare clocks: spare_00_flop_1/CLK unconnected')
+	$(call expect_failure,spare_reach,$(PYTHON) scripts/check_floorplan.py --level top \
+	  $(CASES)/amu_top_register_beyond_spare_reach.def --plan $(CASES)/amu_top_spare_groups.txt,\
+	  'top spare reach: 1 of 2 points beyond 30 um')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank
