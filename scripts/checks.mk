@@ -147,6 +147,10 @@ check-own-faults:
 	  --source . --fault $(CASES)/bench_fault_handoff_count_held.patch --test locks \
 	  --work $(FAULTS_WORK)/bench_handoff_count,\
 	  'lock entry written')
+	$(call expect_failure,scan_shift_spare,$(PYTHON) scripts/scan_shift.py bank \
+	  --bank-def $(CASES)/amu_bank_chain2_skips_a_flop.def \
+	  --bank-chains $(CASES)/amu_bank_chain1_through_a_spare.chains.txt --work $(FAULTS_WORK)/scan_shift,\
+	  'spare flop spare_00_flop_0 on chain 1')
 	$(call expect_failure,spare_mix,$(PYTHON) scripts/check_floorplan.py --items spares \
 	  $(CASES)/amu_bank_spare_group_lacks_nand4.def --plan $(CASES)/amu_bank_spare_groups.txt,\
 	  'bank spare mix: group 00 lacks nand4' 'bank spare places: spare_00_nand4 is missing')

@@ -7,6 +7,7 @@ import re
 import sys
 
 from gate_models import FLAVORS, CheckError, need, netlist_masters, run, write_cell_models
+from spares import REASON, PlanError, is_spare, spare_flops
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 4
@@ -36,8 +37,28 @@ def read_bank_chains(path):
         names = chains.get(chain)
         if not names or names[0] != f"scan_in[{chain}]" or names[-1] != f"scan_out[{chain}]":
             raise CheckError(f"{path}: chain {chain} missing or not from scan_in[{chain}] to scan_out[{chain}]")
+        no_spares(path, chain, names)
         lengths[chain] = len(names) - 2
     return lengths
+
+
+def no_spares(path, chain, names):
+    spares = [name for name in names if is_spare(name)]
+    if spares:
+        raise CheckError(f"{path}: spare flop {spares[0]} on chain {chain} ({len(spares)} spares in all)")
+
+
+def outside_chains(level, bank_def, top_def):
+    """Spare flops, which the chain lengths leave out"""
+    try:
+        bank = len(spare_flops(bank_def))
+        if level == "bank":
+            return f"{bank} spare flops outside the chains ({REASON}), not counted as scanned"
+        top = len(spare_flops(top_def))
+    except PlanError as error:
+        raise CheckError(str(error))
+    return (f"{top + 8 * bank} spare flops outside the chains, {top} in the top and 8 x {bank} in the banks "
+            f"({REASON}), not counted as scanned")
 
 
 def read_top_chains(path, bank_lengths):
@@ -59,6 +80,7 @@ def read_top_chains(path, bank_lengths):
         names = chains.get(chain)
         if not names or names[0] != f"scan_in[{chain}]" or names[-1] != f"scan_out[{chain}]":
             raise CheckError(f"{path}: chain {chain} missing or not from scan_in[{chain}] to scan_out[{chain}]")
+        no_spares(path, chain, names)
         banks = [name for name in names[1:-1] if re.match(r"^u_bank\d+$", name)]
         own = len(names) - 2 - len(banks)
         if banks != [f"u_bank{index}" for index in range(8)]:
@@ -230,6 +252,8 @@ def main():
         else:
             expected, details = read_top_chains(args.top_chains, bank_lengths)
         log(f"{args.level}: chain lengths from the order files: {' '.join(str(expected[c]) for c in range(CHAINS))}")
+        spares = outside_chains(args.level, args.bank_def, args.top_def)
+        log(f"{args.level}: {spares}")
 
         # Write the netlists, each bank copy as the placed bank
         bank_netlist = os.path.join(work, "amu_bank.v")
@@ -281,6 +305,7 @@ def main():
                               cycles - EXTRA_CYCLES // 2, details[chain])
         print(f"{'PASS' if ok else 'FAIL'}  {args.level} {message}")
         failures += not ok
+    print(f"scan-shift: {args.level}: {spares}")
     print(f"scan-shift: {args.level}: {CHAINS - failures} passed, {failures} failed")
     return 1 if failures else 0
 

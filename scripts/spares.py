@@ -77,3 +77,25 @@ def read_plan(path):
     if not groups:
         raise PlanError(f"{path}: no group line")
     return groups, cells
+
+
+def read_components(path):
+    """Instance and master of every component of a DEF"""
+    if not os.path.isfile(path):
+        raise PlanError(f"missing file {path}")
+    components, inside = [], False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return components
+            elif inside:
+                match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    components.append((match.group(1), match.group(2)))
+    raise PlanError(f"{path}: no COMPONENTS section")
+
+
+def spare_flops(path):
+    return sorted(name for name, master in read_components(path) if is_spare(name) and master.startswith("SDFH"))
