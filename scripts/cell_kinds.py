@@ -13,6 +13,7 @@ KINDS = [
     ("long wires", re.compile(r"^(max_length|wire)\d")),
     ("ports", re.compile(r"^(input|output)")),
     ("ties", re.compile(r"^tie")),
+    ("spares", re.compile(r"^spare_")),
 ]
 PHYSICAL = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_|DECAP_)")
 

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from spares import is_spare
+
 SLVT_LIMIT = 0.35
 UTILIZATION_BAND = 0.03
 CHANNEL_LIMIT_UM = 12.0
@@ -146,16 +148,20 @@ def edge_of(design, rect):
 # Checks
 
 def vt_counts(design):
-    counts = {}
-    for component in design["components"].values():
+    counts, spares = {}, 0
+    for name, component in design["components"].items():
         match = re.search(r"_ASAP7_75t_(\w+)$", component["master"])
-        if match and not PHYSICAL.match(component["master"]):
-            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
-    return counts
+        if not match or PHYSICAL.match(component["master"]):
+            continue
+        if is_spare(name):
+            spares += 1
+            continue
+        counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts, spares
 
 
 def check_slvt(bank, top):
-    bank_counts, top_counts = vt_counts(bank), vt_counts(top)
+    (bank_counts, bank_spares), (top_counts, top_spares) = vt_counts(bank), vt_counts(top)
     bank_total, top_total = sum(bank_counts.values()), sum(top_counts.values())
     if not bank_total or not top_total:
         return False, "no standard cells found"
@@ -166,7 +172,8 @@ def check_slvt(bank, top):
     shares = [share, bank_counts.get("SL", 0) / bank_total, top_counts.get("SL", 0) / top_total]
     return max(shares) <= SLVT_LIMIT, (f"{100 * share:.1f}% of {total} cells (limit {100 * SLVT_LIMIT:.0f}% each); "
                                  f"bank {100 * bank_counts.get('SL', 0) / bank_total:.1f}% of {bank_total}, "
-                                 f"top {100 * top_counts.get('SL', 0) / top_total:.1f}% of {top_total}")
+                                 f"top {100 * top_counts.get('SL', 0) / top_total:.1f}% of {top_total}; "
+                                 f"spare cells counted apart, {bank_spares} in the bank and {top_spares} in the top")
 
 
 def core_area(design):
@@ -181,10 +188,12 @@ def check_utilization(bank, sizes, synth_area, settings):
     area = core_area(bank)
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                for c in bank["components"].values() if not PHYSICAL.match(c["master"]))
+    spares = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+                 for name, c in bank["components"].items() if is_spare(name))
     placed = used / area
     target = float(settings["target_utilization"])
     limit = float(settings["utilization_limit"])
-    detail = f"{100 * placed:.1f}% of a {area:.0f} um2 core"
+    detail = f"{100 * placed:.1f}% of a {area:.0f} um2 core, {100 * spares / area:.1f}% of it spares"
     if synth_area is not None:
         detail += f", {100 * synth_area / area:.1f}% synthesized before scan"
     ok = target - UTILIZATION_BAND <= placed <= limit

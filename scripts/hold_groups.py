@@ -9,6 +9,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_breakdown import Graph, InputError, base_pin, need, read_liberty, read_netlist, table  # noqa: E402
+from spares import is_spare  # noqa: E402
 
 TAG = "hold-groups"
 HOLD = re.compile(r"^(hold\d+|port_hold\d+_\d+)$")
@@ -179,7 +180,8 @@ def main():
         holds = sorted(name for name in netlist.instances if HOLD.match(name))
         if not holds:
             raise InputError(f"{args.netlist}: no hold buffer (hold<N>)")
-        log(f"{level}: {len(holds)} hold buffers")
+        spares = sum(1 for name in netlist.instances if is_spare(name))
+        log(f"{level}: {len(holds)} hold buffers; {spares} spare cells, counted in no group")
         odd = [name for name in holds if not graph.is_repeater(name) or len(graph.outputs[name]) != 1]
         if odd:
             raise InputError(f"{len(odd)} hold buffers are not single-input buffers, "
@@ -224,6 +226,9 @@ def main():
                          drivers])
         reached = set().union(*(entry["endpoints"] for entry in groups.values()))
         behind = set().union(*(entry["behind logic"] for entry in groups.values())) - reached
+        loaded = sorted(point for _, point in reached | behind if is_spare(point.split("/")[0]))
+        if loaded:
+            raise InputError(f"{len(loaded)} hold buffers reach a spare cell, first {loaded[0]}")
         chains = sum(entry["chains"] for entry in groups.values())
         rows.append(["all", len(holds), f"{area_total:.2f}", "100.0%", chains, len(reached), len(behind), ""])
         table(f"Hold buffers of {level} by group (area in um2, endpoints reached through repeaters alone and "

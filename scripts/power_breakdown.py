@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spares import is_spare
+
 TAG = "power-breakdown"
 NAME = r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?"
 TOKEN = re.compile(NAME + r"|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
@@ -435,6 +437,8 @@ class Graph:
 def kind_of(graph, name, clock_tree):
     if PHYSICAL.match(name):
         return "physical"
+    if is_spare(name):
+        return "spare"
     if name in clock_tree:
         return "clock tree"
     for kind, pattern in KIND_NAMES:
@@ -471,7 +475,7 @@ class Attribution:
         self.graph = graph
         self.kinds = kinds
         self.transparent = {name for name, kind in kinds.items()
-                            if kind not in ("register", "clock gate", "macro", "clock tree", "physical")
+                            if kind not in ("register", "clock gate", "macro", "clock tree", "physical", "spare")
                             and named_unit(level, name) is None}
         self.role_units = {"input port": "input port"}
         self.sink_memo = {}
@@ -620,9 +624,9 @@ def unit_tables(level, graph, rows, kinds, report, added):
             raise InputError(f"instance {name} of the power table is not in the netlist")
         if kind == "physical":
             group = "physical (taps, fill)"
-        elif kind in ("clock tree", "clock gate", "hold buffer", "port buffer"):
+        elif kind in ("clock tree", "clock gate", "hold buffer", "port buffer", "spare"):
             group = {"clock tree": "clock tree", "clock gate": "clock gates", "hold buffer": "hold buffers",
-                     "port buffer": "port (I/O) buffers"}[kind]
+                     "port buffer": "port (I/O) buffers", "spare": "spare cells"}[kind]
         else:
             group = named_unit(level, name)
             if group:
@@ -643,7 +647,7 @@ def unit_tables(level, graph, rows, kinds, report, added):
 
     # Add up the units
     order = LEVELS[level]["groups"] + ["clock tree", "clock gates", "hold buffers", "port (I/O) buffers",
-                                       "scan repeaters", "no group", "physical (taps, fill)"]
+                                       "scan repeaters", "no group", "spare cells", "physical (taps, fill)"]
     repairs = ("setup repair", "slew and load repair", "long wire")
     totals = {group: [0, 0, 0, 0, 0.0, 0.0, 0.0, 0.0] for group in order}
     for name, group in groups.items():
@@ -704,7 +708,7 @@ def kind_table(rows, kinds, level_total):
         totals[kind][0] += 1
         totals[kind][1] += row[4]
     order = ["register", "clock gate", "macro", "logic", "setup repair", "slew and load repair", "long wire", "tie",
-             "hold buffer", "port buffer", "clock tree", "other", "physical"]
+             "hold buffer", "port buffer", "clock tree", "other", "spare", "physical"]
     lines = [[kind, totals[kind][0], milliwatts(totals[kind][1]), share(totals[kind][1], level_total)]
              for kind in order if kind in totals]
     table("Instances by cell kind (mW)", ["Kind", "Cells", "Total", "Share"], lines)
@@ -716,18 +720,20 @@ def flavour_table(rows, level_total):
     for name, row in rows.items():
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", row[0])
         flavour = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[match.group(1)] if match else "macros and blocks"
+        if is_spare(name):
+            flavour = "spare cells (LVT)"
         totals[flavour][0] += 1
         totals[flavour][1] += row[3]
         totals[flavour][2] += row[4]
     lines = [[flavour, totals[flavour][0], milliwatts(totals[flavour][1]), milliwatts(totals[flavour][2]),
               share(totals[flavour][2], level_total)]
-             for flavour in ["LVT", "RVT", "SLVT", "macros and blocks"] if flavour in totals]
+             for flavour in ["LVT", "RVT", "SLVT", "macros and blocks", "spare cells (LVT)"] if flavour in totals]
     table("Instances by threshold voltage (mW)", ["Flavour", "Cells", "Leakage", "Total", "Share"], lines)
 
 
 def gate_tables(level, graph, rows, activity, clock_tree, root):
     # Trace each clock pin back to a gate or the clock port
-    flops = [name for name in graph.netlist.instances if graph.is_register(name)]
+    flops = [name for name in graph.netlist.instances if graph.is_register(name) and not is_spare(name)]
     clocked = defaultdict(list)
     undecided = []
     for name in flops + [name for name in graph.netlist.instances if graph.is_macro(name)]:

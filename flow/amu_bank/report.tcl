@@ -17,10 +17,14 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $repo
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "report: worst paths in $report"
 
-# Report scan flops and cells by flavour
-set counts [dict create]
+# Report scan flops and cells by flavour, with the spares apart
+set counts [dict create spares 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
+    continue
+  }
   if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt]} {
     dict incr counts $vt
   }

@@ -36,9 +36,10 @@ report_wire_length -net * -detailed_route -file $report_dir/wire_length.rpt
 set violations [detailed_route -check_only -output_drc $report_dir/route_violations.rpt]
 puts "reports: router check done, see $report_dir/route_violations.rpt"
 
-# Count cells, area and threshold flavours, leaving out fill and taps
-set counts [dict create all 0 L 0 R 0 SL 0 fill 0 tap 0 macro 0]
+# Count cells, area and threshold flavours, leaving out fill and taps, with the spares apart
+set counts [dict create all 0 L 0 R 0 SL 0 fill 0 tap 0 macro 0 spare 0]
 set cell_area 0.0
+set spare_area 0.0
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
@@ -56,6 +57,11 @@ foreach inst [$block getInsts] {
     dict incr counts tap
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts spare
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
   dict incr counts all
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> vt]} {
@@ -66,10 +72,10 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report $report_dir/cells.rpt
 set channel [open $report w]
-puts $channel [format "cells %d (LVT %d, RVT %d, SLVT %d), taps %d, fill %d, macros %d" \
+puts $channel [format "cells %d (LVT %d, RVT %d, SLVT %d), spares %d, taps %d, fill %d, macros %d" \
   [dict get $counts all] [dict get $counts L] [dict get $counts R] [dict get $counts SL] \
-  [dict get $counts tap] [dict get $counts fill] [dict get $counts macro]]
-puts $channel [format "cell area %.1f um2, core %.1f um2" $cell_area $core_area]
+  [dict get $counts spare] [dict get $counts tap] [dict get $counts fill] [dict get $counts macro]]
+puts $channel [format "cell area %.1f um2, spare area %.1f um2, core %.1f um2" $cell_area $spare_area $core_area]
 puts $channel [format "SLVT share %.1f%%" [expr {100.0 * [dict get $counts SL] / [dict get $counts all]}]]
 close $channel
 report_design_area

@@ -179,18 +179,21 @@ proc swap_failing_to_slvt {margin} {
   return $swapped
 }
 
-# Count the cells of each flavour
+# Count the cells of each flavour, with the spares apart
 proc report_flavours {label} {
   set counts [dict create L 0 SL 0]
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
       dict incr counts $flavour
     }
   }
   set total [tcl::mathop::+ {*}[dict values $counts]]
-  puts [format "%s: %d cells, SLVT %d (%.1f%%)" $label $total [dict get $counts SL] \
-    [expr {100.0 * [dict get $counts SL] / $total}]]
+  puts [format "%s: %d cells, SLVT %d (%.1f%%), spares %d" $label $total [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / $total}] $spares]
 }
 
 # Print setup and hold at both corners
