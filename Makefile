@@ -133,6 +133,8 @@ handoff: bank_routed top_routed
 	  $(HANDOFF_TOP_VIEWS)/amu_top.lef $(HANDOFF_TOP_VIEWS)/amu_top_*.lib \
 	  $(HANDOFF_TOP_REPORTS)/flat_timing_*.rpt $(HANDOFF_TOP_REPORTS)/flat_arrivals_*.rpt \
 	  $(HANDOFF_TOP_REPORTS)/view_against_flat.rpt $(HANDOFF)/amu_top/
+	$(PYTHON) scripts/spare_list.py $(HANDOFF_BANK_FINAL)/amu_bank.def $(HANDOFF)/amu_bank/amu_bank_spares.txt
+	$(PYTHON) scripts/spare_list.py $(HANDOFF_TOP_FINAL)/amu_top.def $(HANDOFF)/amu_top/amu_top_spares.txt
 
 	# Write the constraints of both levels, check their timing on a moved port, then read each in a clean session
 	# A failure fails the target once every view is written.

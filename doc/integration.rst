@@ -38,6 +38,8 @@ File                                                 Content
                                                      and AHB port
 ``amu_top/insertion_delay_top.rpt``                  flat clock insertion to every flop and SRAM clock pin
 ``amu_top/latency_per_bank.txt``                     the testbench's uncontended latency of each bank
+``amu_top/amu_top_spares.txt``                       the top's spare cells: instance, cell, lower-left x and y in um,
+                                                     orientation and group
 ``amu_bank/amu_bank.lef``                            the bank abstract, one for both orientations
 ``amu_bank/amu_bank_{slow,typical,fast}.lib``        bank timing views
 ``amu_bank/amu_bank.gds``                            the bank layout
@@ -47,6 +49,7 @@ File                                                 Content
                                                      one file for each corner
 ``amu_bank/amu_bank_shift_{slow,typical,fast}.sdc``  the bank's constraints of scan shift, with its port budgets, one
                                                      file for each corner
+``amu_bank/amu_bank_spares.txt``                     the bank's spare cells, in the same form as the top's
 ===================================================  ==================================================================
 
 The register files (``fakeregfile_128x64``) have a typical timing view only.
@@ -223,3 +226,32 @@ running, and apply such a reset after every scan shift, which overwrites the
 memories. The scan chains run from ``scan_in[i]`` through the top's own flops
 and banks 0 to 7 to ``scan_out[i]``, about 11,550 flops each. ``scan_en`` must
 be low in functional mode.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only changes. Each group has
+18 LVT cells: two each of NAND2, NOR2, XOR2 and INV, one each of NAND3, NAND4,
+NOR3, AOI21, OAI21 and BUF, two scan flops (SDFH), a tie-high and a tie-low
+cell. The cells are named ``spare_<group>_<cell>``, such as
+``spare_03_nand2_1``, and are fixed in place. Every bank register (clock gates
+included) and every signal pin of a bank's register files is within 20 um of
+a group centre, measured along x plus y, and every top register within 30 um.
+The spare lists of the hand-off give each cell's position.
+
+Every input of a spare gate is tied to its group's tie-low cell, and every
+output is left open. The spare flops are sinks of the ``fab_clk`` tree, with
+``D``, ``SI`` and ``SE`` tied low, and are on no scan chain. The tie-high
+output is open and can drive an input that must be held high.
+
+A metal-only change keeps the cells' base layers and their placement. It
+rewires M1 and up within each level's routing layers and the vias between
+them, which is M1 to M6 in the bank and M1 to M7 in the top. To use a spare
+gate, you first cut each input that you need from the tie-low net, then
+connect it and the output into the logic. Inputs that the change does not
+use stay on the tie-low net. A spare flop that you use stays off the scan
+chains, so scan does not test it.
+
+At 1.000 ns a spare 20 um away from the logic it joins adds a gate and about
+20 um of wire to the path. That is more than the bank's worst setup slack of
++22.1 ps at SS (run 32), so the groups serve paths off the critical ones.

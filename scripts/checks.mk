@@ -163,6 +163,9 @@ check-own-faults:
 	$(call expect_failure,spare_reach,$(PYTHON) scripts/check_floorplan.py --level top \
 	  $(CASES)/amu_top_register_beyond_spare_reach.def --plan $(CASES)/amu_top_spare_groups.txt,\
 	  'top spare reach: 1 of 2 points beyond 30 um')
+	$(call expect_failure,spare_list,$(PYTHON) scripts/spare_list.py $(CASES)/amu_bank_spare_unplaced.def \
+	  $(FAULTS_WORK)/spare_list.txt,\
+	  'spare list: tests/cases/amu_bank_spare_unplaced.def: spare_00_buf is not placed')
 	@echo "check-own-faults: every check failed on its bad input"
 
 # Flow checks on bad inputs, on the placed bank
