@@ -22,7 +22,6 @@ KINDS = {
 }
 FLOPS = ("flop_0", "flop_1")
 TIE_LOW = "tielo"
-TIE_HIGH = "tiehi"
 
 ORIENTS = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R270": "E", "R90": "W", "MYR90": "FE", "MXR90": "FW"}
 
