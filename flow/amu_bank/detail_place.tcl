@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 7_global_place
+load_stage 7_spares
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells

@@ -52,6 +52,14 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set scan_chains 4
 
+# Spare groups, in um
+# Two rows of groups run along the logic strip at this pitch. Every register and macro signal pin must lie
+# within the reach of a group centre. The stage plans registers to the reach less the margin, since they
+# still move in legalization and repair.
+set spare_pitch 20.0
+set spare_reach 20.0
+set spare_reach_margin 1.0
+
 # Clock tree
 set clock_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -1,7 +1,7 @@
 # Repair and detailed placement
 
 source $::env(FLOW_DIR)/libraries.tcl
-load_stage 7_global
+load_stage 7_spares
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
