@@ -2,13 +2,21 @@
 
 set block [ord::get_db_block]
 
+# Leave the spare flops off the chains
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
 }
+puts "scan stitch: $spare_flops spare flops left out"
 set total [llength $flops]
 if {$total < $scan_chains} {
   error "scan stitch: only $total scan flops"

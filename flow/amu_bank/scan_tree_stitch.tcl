@@ -3,13 +3,20 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Group the scan flops by the clock net on their clock pin
+# Group the scan flops by the clock net on their clock pin, leaving the spare flops off the chains
 set leaves [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
 }
+puts "scan tree stitch: $spare_flops spare flops left out"
 
 # Find each leaf's centre
 set centres {}

@@ -6,8 +6,13 @@ set bin_height 5.4
 
 # Order the scan flops along a serpentine path over the die
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set box [$inst getBBox]
@@ -19,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 [lsort -real -index 1 $flops]]
 set flop_count [llength $flops]
-puts "stitch: $flop_count scan flops in $chain_count chains"
+puts "stitch: $flop_count scan flops in $chain_count chains, $spare_flops spare flops left out"
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]

@@ -4,13 +4,20 @@ set block [ord::get_db_block]
 set chain_count 4
 set bin_height 20.0
 
-# Group the top's scan flops by the clock net on their clock pin
+# Group the top's scan flops by the clock net on their clock pin, leaving the spare flops off the chains
 set leaves [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]]} {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
 }
+puts "tree stitch: $spare_flops spare flops left out"
 
 # Find each leaf's centre
 set centres {}
