@@ -171,7 +171,7 @@ check-own-faults:
 # Flow checks on bad inputs, on the placed bank
 .PHONY: flow-check-faults
 flow-check-faults: bank_global_place
-	@echo "flow-check-faults: unmatched constraint, unconstrained endpoint, open supply, turned macro"
+	@echo "flow-check-faults: unmatched constraint, unconstrained endpoint, open supply, turned macro, spare reach"
 	@mkdir -p $(CHECKS_WORK)
 	PLACED_DEF=build/amu_bank/layout/7_global_place.def openroad -exit -no_splash tests/flow_checks_faults.tcl \
 	  | tee $(CHECKS_WORK)/flow_checks_faults.log | grep -E "^(PASS|FAIL)|flow checks"

@@ -50,6 +50,23 @@ foreach inst [$block getInsts] {
 }
 expect_failure "turned macro" {check_macros}
 
+# Check registers beyond the reach of the spare groups, with the east groups left out of the plan
+source flow/common/spares.tcl
+set centres {}
+set plan tests/cases/amu_bank_spare_groups_west_only.txt
+set channel [open $plan]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^group [0-9]+ ([0-9.]+) ([0-9.]+) [a-z]+$} $line -> x y]} {
+    lappend centres [list $x $y]
+  } elseif {[regexp {^cell } $line]} {
+    continue
+  } elseif {$line ne "" && ![string match #* $line]} {
+    error "unparsed line in $plan: $line"
+  }
+}
+close $channel
+expect_failure "register out of spare reach" {spare::check_reach registers [spare::targets registers] $centres 20.0}
+
 if {$missed > 0} {
   error "$missed flow checks passed on bad inputs"
 }
