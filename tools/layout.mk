@@ -12,7 +12,7 @@ BANK_WORK ?= build/amu_bank/layout
 BANK_ENV = env BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_LAYOUT_SDC) BANK_WORK=$(BANK_WORK) \
   BANK_THREADS=$(LAYOUT_THREADS)
 
-BANK_STAGES := floorplan scan_swap macros pins taps grid global_place detail_place report picture \
+BANK_STAGES := floorplan scan_swap macros pins taps grid global_place spares detail_place report picture \
   cts repair global_route route finish reports views abstract gds routed_picture
 
 # Stages from the clock tree on run on 8 threads
@@ -40,7 +40,8 @@ $(eval $(call bank_stage,pins,bank_macros,$(BANK_WORK)/3_macros.odb,$(BANK_WORK)
 $(eval $(call bank_stage,taps,bank_pins,$(BANK_WORK)/4_pins.odb,$(BANK_WORK)/5_taps.odb))
 $(eval $(call bank_stage,grid,bank_taps,$(BANK_WORK)/5_taps.odb,$(BANK_WORK)/6_grid.odb))
 $(eval $(call bank_stage,global_place,bank_grid,$(BANK_WORK)/6_grid.odb $(BANK_LAYOUT_SDC) $(BANK_FLOW)/scan_stitch.tcl,$(BANK_WORK)/7_global_place.odb $(BANK_WORK)/scan_chains.txt))
-$(eval $(call bank_stage,detail_place,bank_global_place,$(BANK_WORK)/7_global_place.odb,$(BANK_WORK)/8_detail_place.odb $(BANK_WORK)/8_detail_place.def $(BANK_WORK)/placed.def))
+$(eval $(call bank_stage,spares,bank_global_place,$(BANK_WORK)/7_global_place.odb flow/common/spares.tcl,$(BANK_WORK)/7_spares.odb $(BANK_WORK)/spare_groups.txt))
+$(eval $(call bank_stage,detail_place,bank_spares,$(BANK_WORK)/7_spares.odb,$(BANK_WORK)/8_detail_place.odb $(BANK_WORK)/8_detail_place.def $(BANK_WORK)/placed.def))
 $(eval $(call bank_stage,report,bank_detail_place,$(BANK_WORK)/8_detail_place.odb $(BANK_LAYOUT_SDC),$(BANK_WORK)/placed_timing.rpt))
 
 $(eval $(call bank_stage,cts,bank_detail_place,$(BANK_WORK)/8_detail_place.odb $(BANK_LAYOUT_SDC) $(BANK_FLOW)/scan_tree_stitch.tcl,$(BANK_WORK)/10_cts.odb $(BANK_WORK)/scan_chains_tree.txt,$(BANK_ROUTE_THREADS)))

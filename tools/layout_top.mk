@@ -26,10 +26,10 @@ TOP_STAGE = scripts/stage.py --stamp $(TOP_LAYOUT)/$(1).stamp \
   $(TOP_LAYOUT_SDC) \
   $(basename $(TOP_BANK_LIB))_clock.txt $(basename $(TOP_BANK_FAST_LIB))_clock.txt \
   constraints/amu_top_common.sdc constraints/margins.sdc \
-  --outputs $(TOP_LAYOUT)/$(1).odb $(TOP_LAYOUT)/$(1).def \
+  --outputs $(TOP_LAYOUT)/$(1).odb $(TOP_LAYOUT)/$(1).def $(4) \
   -- $(TOP_ENV) $(TOP_LAYPNR) -log $(TOP_LAYOUT)/$(1).log flow/amu_top/$(3).tcl
 
-.PHONY: top_floorplan top_banks top_pins top_taps top_grid top_scan top_global top_place top_route top_picture top_layout bank_abstract
+.PHONY: top_floorplan top_banks top_pins top_taps top_grid top_scan top_global top_spares top_place top_route top_picture top_layout bank_abstract
 
 top_floorplan: synth-top bank_abstract
 	mkdir -p $(TOP_LAYOUT)
@@ -61,8 +61,11 @@ top_scan: top_grid
 top_global: top_scan
 	$(call TOP_STAGE,7_global,$(TOP_LAYOUT)/6_scan.odb flow/amu_top/stitch.tcl,global)
 
-top_place: top_global
-	$(call TOP_STAGE,8_place,$(TOP_LAYOUT)/7_global.odb,place)
+top_spares: top_global
+	$(call TOP_STAGE,7_spares,$(TOP_LAYOUT)/7_global.odb flow/common/spares.tcl flow/common/strict_checks.tcl,spares,$(TOP_LAYOUT)/spare_groups.txt)
+
+top_place: top_spares
+	$(call TOP_STAGE,8_place,$(TOP_LAYOUT)/7_spares.odb,place)
 
 top_route: top_place
 	$(call TOP_STAGE,9_route,$(TOP_LAYOUT)/8_place.odb,reports)
