@@ -17,6 +17,9 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::fit
 
+# Mark the spare cells in green
+puts "picture: [select -type Inst -name spare_* -highlight 0] spare cells marked"
+
 # Give the area, since an offscreen window has no size of its own
 set block [ord::get_db_block]
 set die [$block getDieArea]

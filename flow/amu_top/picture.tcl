@@ -33,6 +33,9 @@ foreach pattern {g_bank* g_response* g_port* g_output* u_ahb_slave*} {
   incr group
 }
 
+# Mark the spare cells in blue, the highlight group 7
+puts "picture: [select -type Inst -name spare_* -highlight 7] spare cells marked"
+
 # Draw the spine and the banks' edges, without wires
 set options {}
 foreach {control value} {

@@ -19,6 +19,9 @@ gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::fit
 
+# Mark the spare cells in green
+puts "routed-picture: [select -type Inst -name spare_* -highlight 0] spare cells marked"
+
 # Draw at three times the width of the document's picture
 # The viewer skips cells under a pixel high, so the picture is drawn large and shrunk afterwards.
 set die [[ord::get_db_block] getDieArea]

@@ -19,8 +19,8 @@ spare cell groups at both levels), not yet signed off.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
-The picture shows the routed top of release 1.1, from run 19 (`make signoff`
-on a clean checkout of commit 62f0165).
+The picture shows the routed top of release 1.3's logic with the spare cell
+groups marked in green, built from commit 264b6f8.
 
 ## Targets
 
