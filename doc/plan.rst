@@ -605,9 +605,10 @@ AHB slave (317)                   the spine's north end, between banks 6 and 7  
 .. image:: images/amu_top_placed.png
    :width: 300
 
-The picture shows the placed spine of run 24 between the bank edges: link
-registers green, response buffers yellow, port registers light green, output
-registers pink and the AHB slave orange, with the other cells grey.
+The picture shows the placed spine of commit 264b6f8 between the bank edges:
+link registers green, response buffers yellow, port registers light green,
+output registers pink, the AHB slave orange and the spare cells blue, with the
+other cells grey.
 
 Each region holds its registers at half density, with one site of padding on
 each side, and starts 1.08 um from the bank, where the rows end. Only
@@ -623,6 +624,100 @@ for the port registers alone by 15,947. Each drew the crossbar's selects into
 the first row, under the wires from the port heads to all eight link regions.
 The crossbars place themselves between the port registers and the link
 regions.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for later metal-only changes. A group
+is 18 LVT cells placed together:
+
+==============================  ========================  =====
+Cell                            Master                    Count
+==============================  ========================  =====
+NAND2, NOR2, XOR2, inverter     ``NAND2x1``, ``NOR2x1``,  2 each
+                                ``XOR2x1``, ``INVx1``
+NAND3, NOR3, AOI21, OAI21       ``x1`` of each            1 each
+NAND4                           ``NAND4xp75``             1
+buffer for a long net           ``BUFx4``                 1
+scan flop                       ``SDFHx1``                2
+tie-high, tie-low               ``TIEHIx1``, ``TIELOx1``  1 each
+==============================  ========================  =====
+
+The list is kept in ``flow/common/spares.tcl``. NAND4 exists only in xp25 and
+xp75 sizes, and the flop is the chains' scan flop at the drive that most chain
+flops have, which the stage checks. A group occupies three rows of about
+3.1 um and 2.46 um2.
+
+Instances are named ``spare_GG_CELL``, with ``GG`` the group's two-digit
+index and ``CELL`` one of ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+``xor2_0``, ``xor2_1``, ``inv_0``, ``inv_1``, ``nand3``, ``nand4``, ``nor3``,
+``aoi21``, ``oai21``, ``buf``, ``flop_0``, ``flop_1``, ``tiehi`` and
+``tielo``. Every gate input, and the D, SI and SE pins of the flops, is tied
+to the group's own tie-low net ``spare_GG_low``. Outputs and the tie-high are
+left open. The gates, the tie cells and the tie-low nets are held from
+repair, so no repair resizes or buffers them or loads their outputs. The flops
+are not held, because the tree builder stops at a cell that it may not touch.
+Their clock pins are on the net of the ``fab_clk`` port before the clock tree
+is built, so the tree balances them with the other registers. No spare flop is
+on a scan chain: both stitches at each level skip instances named ``spare_*``
+and print how many they left out.
+
+The spare stage runs between global and detailed placement at each level
+(``7_spares``). It reads the core, macros, rows and fixed cells of the placed
+database, plans group centres, and fixes each group on the free sites nearest
+its centre, clear of macros, halos, hard blockages, fences, taps and other
+groups. Detailed placement then legalizes the other cells around them.
+
+=====  ============================================  ========================
+Level  Planned groups                                Reach of a group centre
+=====  ============================================  ========================
+bank   two rows along the logic strip at about       20 um to every register
+       20 um, at a fifth and at seven tenths of the  and macro signal pin
+       strip's height; one in each pin channel
+       between facing macros; one beside the lock
+       macro's pins; one in the bay between the
+       lock macro and data pair 0 and one in the
+       input stage
+top    two columns a quarter of the spine's width    30 um to every register
+       in from its edges, at about 25 um along the
+       spine; two among the port registers, at the
+       centres of their west and east halves; two
+       beside the AHB slave
+=====  ============================================  ========================
+
+Where the planned groups leave a target out of reach, the stage adds a group
+on the free sites nearest the target that brings most others within reach,
+and prints that it did. It plans registers to 1 um within their reach, because
+they still move in legalization and repair, and stops if anything is left out.
+
+The groups at the bank's macro pins stand beside the read data outputs, whose
+paths keep more than 470 ps of setup slack. Placed at the middle of the pin
+column, among the write data inputs, a channel's group took the sites of the
+buffers that drive those inputs, and the write data to data macro 4 routed
+with 12.3 ps of setup slack against 57.7 ps in release 1.3's layout.
+
+The stage writes ``spare_groups.txt`` in the level's layout folder. Lines
+starting with ``#`` are comments, and the other lines are of two kinds:
+
+- ``group GG X Y REASON``: a group's centre in um and why it was placed
+  (``row``, ``channel``, ``pins``, ``bay``, ``column``, ``ports``, ``ahb`` or
+  ``reach``).
+- ``cell INSTANCE MASTER X Y ORIENT``: a spare cell's lower-left corner in um
+  with three decimals and its orientation, both as the DEF gives them.
+
+The plan of commit 264b6f8 has 27 groups in the bank (16 in rows, four in
+channels, one at the lock macro's pins, two in bays and four added for the
+reach) and 28 at the top (24 in columns, two among the port registers and two
+at the AHB slave), 66.5 and 69.0 um2 of cells. On its final layouts the
+farthest register lies 18.7 um from a bank group and the farthest macro pin
+18.5 um, and the farthest top register 27.6 um from a top group. The run
+record of the spare groups compares timing and congestion with release 1.3.
+
+.. image:: images/amu_bank_placed.png
+   :width: 600
+
+The picture shows the placed bank of commit 264b6f8 with the spare cells in
+green.
 
 Layers
 ~~~~~~
@@ -728,7 +823,7 @@ its ``scan_in`` pin and ends on the flop nearest its ``scan_out`` pin, and a
 top chain ends on the top flop nearest its ``scan_out`` pin, because in the
 functional mode that last link is timed against the port's output budget. A scan link then crosses between clock branches only at
 a leaf boundary (about 250 links in a bank and 160 at the top), and the other
-links have no skew to repair. LVT is the base flavour, SLVT is kept under 35% of cells,
+links have no skew to repair. Spare flops stay off the chains (see Spare cells). LVT is the base flavour, SLVT is kept under 35% of cells,
 and RVT can recover leakage.
 
 Revision 2
