@@ -436,3 +436,82 @@ was corrected.
        register file at gap 1 is one of the counterexamples that become
        tests.
      - ``make model`` on the patched copy, in the release 1.4 record
+
+Release 2.0: revision 2 on a new base with spare cells
+------------------------------------------------------
+
+The plan of release 2.0 was reviewed the same way, with release 1.4's sources
+and records. The review worked the merge against the lock, the scan and
+clock flow with spare flops, the groups' placement against the built bank
+core and macro row, and revision 2's own change redone with the planned
+mix. All five findings were held, and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop whose clock pin sits on the group's tie-low net leaves
+       42 register clock pins in a bank and 54 at the top that no clock
+       reaches. Sign-off's constrained check and the early run fail, the
+       insertion check finds sinks without an arrival, and the restitch after
+       the tree, which groups scan flops by the net on their clock pin, makes
+       each tie net a leaf and stitches the spares into a chain that cannot
+       shift.
+     - serious
+     - Each spare flop's clock pin is on ``fab_clk`` before the tree is
+       built, so it is a balanced sink. D, scan input and scan enable stay
+       tied low, and both stitches and the scan-enable check skip the spares
+       by name.
+     - sign-off's ``constrained`` and ``clocks`` checks, the insertion and
+       scan shift checks on release 2.0's layouts, and the floorplan check's
+       case of a spare flop without a clock
+   * - S2
+     - The plan placed the bank's groups on the core estimated at RTL freeze
+       (162.4 x 62.6 um) with one unbroken macro row. The built core is
+       156.816 x 64.8 um, with a logic bay 19.6 um wide and 33.6 um tall
+       between the lock macro and data pair 0, and a register at the bay's
+       floor is about 27 um from the nearest planned group.
+     - serious
+     - The points are found by query of the real core, macros and free rows,
+       with groups in that bay and in the input stage's bay, and the reach
+       is a Manhattan distance.
+     - the floorplan check's reach item on both levels, and its case of a
+       register out of reach
+   * - S3
+     - After the merge the register file model uses the monitor package,
+       which the base sign-off configurations, four release proofs and the
+       scan shift check do not read. The owner run was only in the ECO's
+       design descriptions, and taking release 1.4's RTL as the proofs'
+       reference compares the same files.
+     - serious
+     - The merge carries every reader, the base descriptions take the
+       owner run, and the bank's and top's proofs keep release 1.1 as
+       reference with an assumption that leaves out revision 2's case. The
+       formal front end cannot elaborate the monitor's queues, so the proofs
+       read release 1.2's model of the register file on the revised side.
+     - the merge landing's CI (lock, bench, mutants, proofs), the owner run
+       in the bank's bench list, and ``make prove-fault-amu_top_id_read``
+   * - S4
+     - Revision 2's top change took two five-input ANDs over ten address
+       flops and changes two read-data bits from 0 and 1. With the first mix
+       the decode uses ten of twelve gates over four levels and the two bits
+       need two XOR2 where a group had one.
+     - moderate
+     - Every group has a NAND4 and a second XOR2, and two groups stand beside
+       the AHB slave.
+     - the floorplan check of each group's mix
+   * - S5
+     - The plan asked for SIGNOFF PASS at both levels and also let the
+       mutant rows stay pending on a miss, which gives SIGNOFF OPEN. The
+       expected 27 of 30 is one above the bar, and a set-aside mutant has
+       varied between runs.
+     - minor
+     - Release 2.0 is signed off only on SIGNOFF PASS. A miss leaves it open
+       on those rows with the draw recorded.
+     - the verdicts of both levels in the release 2.0 run record

@@ -904,3 +904,16 @@ holds them as macros. ``make check-own-faults`` runs the
 testbench on three wrong copies of the sources
 (``tests/cases/bench_fault_*.patch``): a waiter bit forced on, the write clock
 of data macro 1 inverted, and a hand-off count that is not incremented.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+CI (``make ci``) runs its steps side by side on 15 cores: the release proofs
+on 2 threads, the mutant and coverage run at the top on 5, synthesis and the
+bank's layout steps on 8, and the short checks on the threads left over. The
+bank's bench is the top testbench on the same RTL, so it runs once, in the
+top's mutant run, and the bank's configuration is held to its lock and design
+checks. On d724302, the first commit with revision 2 in the RTL, ``.ci/run``
+passed from a fresh clone with ``HOME`` unset in 626 s (10.4 minutes), with
+a load average of 10.8 from other runs when it started. The release proofs
+set that time, and the mutant run took 471 s beside them.
