@@ -2,12 +2,14 @@ Spare cell groups
 =================
 
 Both levels were built from synthesis to their routed views with the spare
-stage of commit 264b6f8, and compared with release 1.3's base layouts of
-run 32, which were built from the same RTL. The bank's global placement is
+stage as it stands in commit 588f4de, on release 1.3's RTL (645b5f3, before
+revision 2 was merged), and compared with release 1.3's base layouts of
+run 32, which were built from the same RTL. This is run 33a. The bank's global placement is
 bit for bit release 1.3's (``7_global_place.def``, sha256 ``f6dc3164``), so the
 bank's figures differ only by its spares. The top's global placement reads the
 new bank's views and so differs from release 1.3's before its spares are
-placed. The pictures in ``doc/images`` are of this build.
+placed. The pictures in ``doc/images`` were first drawn from this build and are now
+run 33's.
 
 The first bank build put each channel's group at the middle of the pin
 column, among the write data inputs. The cells that drive the write data took
@@ -106,7 +108,7 @@ because the bank's report is open. No check objected to the spares:
 with the spare flops, which no RTL register matches, and ``record`` held every
 figure within 2% of ``signoff.csv``. Power rose from 20.96 to 21.10 mW in the
 bank and from 185.78 to 186.37 mW at the top. The lock check was not applicable,
-because the build's checkout has no shared lock beside it.
+because the build's checkout had no locked copy beside it.
 
 What is unchecked
 -----------------
@@ -118,4 +120,4 @@ the plan files' centres by a script that is not kept. Sign-off ran on the base
 configurations only. The ECO levels were not rebuilt, and ``make handoff`` was
 not run. The top's clock stage
 still weights each bank by 4,915 clock pins, where a bank now has 4,969 with
-its 54 spare flops. The run is not in the table of runs.
+its 54 spare flops.
