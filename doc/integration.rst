@@ -254,4 +254,4 @@ chains, so scan does not test it.
 
 At 1.000 ns a spare 20 um away from the logic it joins adds a gate and about
 20 um of wire to the path. That is more than the bank's worst setup slack of
-+22.1 ps at SS (run 32), so the groups serve paths off the critical ones.
++14.7 ps at SS (run 33), so the groups serve paths off the critical ones.

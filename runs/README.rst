@@ -517,3 +517,27 @@ sign-off's record check holds later runs within 2% of it.
      - 17,606 and 9 macros; 31,582 and 8 banks; 185.8 mW
      - as run 29
      - :doc:`release_1_4_signoff`, ``signoff_run32_amu_bank_eco.txt``, ``signoff_run32_amu_top_eco.txt``
+   * - 33a
+     - 588f4de's spare stage on 645b5f3's RTL
+     - both
+     - spare groups at both levels on release 1.3's RTL, from synthesis to the routed views; the pin channels' groups moved beside the read data outputs after a first build lost 45 ps on a macro's write data; both sign-offs open only on release 1.3's pending rows
+     - bank +25.5, top +32.9 (sign-off), +19.8 (flat)
+     - 0
+     - bank +8.8, top +9.5 (sign-off), +8.5 (flat)
+     - bank 2, top 42 tracks after repair
+     - 0
+     - 27 and 28 groups; 186.37 mW
+     - as run 29
+     - :doc:`spare_groups`
+   * - 33
+     - ce22be9
+     - both
+     - ``make signoff`` from a clean checkout into an empty build folder: revision 2 in the RTL, 28 spare groups in the bank and 28 at the top, SIGNOFF PASS at ``amu_bank`` (mutants 27 of 30) and ``amu_top``, own checks passed in 2,745 s; ``make release`` and ``make handoff`` on the same build; the sign-off of release 2.0
+     - bank +14.7, top +34.0 (sign-off), +25.4 (flat)
+     - 0
+     - bank +8.2, top +9.0 (sign-off), +8.7 (flat)
+     - bank 1, top 6 tracks after repair
+     - 0
+     - 17,840 with 504 spares and 9 macros; 30,406 with 504 spares and 8 banks; 186.75 mW
+     - as run 29
+     - :doc:`release_2_0`, ``signoff_run33_amu_bank.txt``, ``signoff_run33_amu_top.txt``
