@@ -4,6 +4,10 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
 load_stage 11_repair 1
 
+# Repair against the banks' output budgets, not their built delays
+source $::env(FLOW_DIR)/budgets.tcl
+time_bank_outputs_at_budgets
+
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -4,6 +4,10 @@ set corners {slow fast}
 source $::env(FLOW_DIR)/libraries.tcl
 load_stage 10_cts 1
 
+# Repair against the banks' output budgets, not their built delays
+source $::env(FLOW_DIR)/budgets.tcl
+time_bank_outputs_at_budgets
+
 # Time on global routes
 # Placement estimates price the trunk apart from the register tree, which hangs on the port beside it,
 # so on them the top's registers came about 50 ps early against the banks at FF, and hold repair put
