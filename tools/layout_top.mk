@@ -93,11 +93,14 @@ bank_abstract: bank_detail_place
 top_cts: top_place
 	$(call TOP_STAGE,10_cts,$(TOP_LAYOUT)/8_place.odb $(TOP_LAYOUT_SDC) flow/amu_top/tree_stitch.tcl,cts)
 
+# The repair stages time the bank outputs at the bank's budgets
+TOP_BUDGET_SOURCES = flow/amu_top/budgets.tcl constraints/amu_bank_common.sdc
+
 top_repair: top_cts
-	$(call TOP_STAGE,11_repair,$(TOP_LAYOUT)/10_cts.odb $(TOP_LAYOUT_SDC),repair)
+	$(call TOP_STAGE,11_repair,$(TOP_LAYOUT)/10_cts.odb $(TOP_LAYOUT_SDC) $(TOP_BUDGET_SOURCES),repair)
 
 top_global_route: top_repair
-	$(call TOP_STAGE,12_global_route,$(TOP_LAYOUT)/11_repair.odb $(TOP_LAYOUT_SDC),global_route)
+	$(call TOP_STAGE,12_global_route,$(TOP_LAYOUT)/11_repair.odb $(TOP_LAYOUT_SDC) $(TOP_BUDGET_SOURCES),global_route)
 
 top_detail_route: top_global_route
 	$(call TOP_STAGE,13_route,$(TOP_LAYOUT)/12_global_route.odb,route)
