@@ -54,6 +54,6 @@ proc time_bank_outputs_at_budgets {} {
       incr count
     }
   }
-  puts [format "budgets: %d bank outputs timed at their budgets, %.1f ps behind the bank mean of %.1f ps" \
-    $count [expr {$period - $uncertainty}] $mean]
+  puts [format "budgets: %d bank outputs timed at their budgets, from a bank mean arrival of %.1f ps behind the clock pin" \
+    $count $mean]
 }
