@@ -356,6 +356,17 @@ bank 7 to the top's ``scan_out`` in the trial no longer applies. Every input
 may change 25 ps before the bank's mean clock, so the bank's hold repair
 covers the top's earliest arrivals.
 
+A bank's timing view gives the built bank's own delays, which are shorter
+than its budgets, so the top could take more than a budget outside a bank
+with every slack met (582.0 ps at bank 4's response link against 560 ps in
+run 33). From release 2.0 the top's repair and global route stages time
+every bank output as if it left at the end of its budget in the slow corner:
+the view's clock-to-output arc is replaced by the bank's mean register
+arrival behind its clock pin (the bank's clock report) plus the period less
+the setup uncertainty and the budget, divided by the late derate that the
+timer applies to it. Sign-off and flat timing keep the built bank's delays,
+and ``make handoff`` still checks every share against its budget.
+
 Speed grade of 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -918,5 +929,7 @@ bank's bench is the top testbench on the same RTL, so it runs once, in the
 top's mutant run, and the bank's configuration is held to its lock and design
 checks. On d724302, the first commit with revision 2 in the RTL, ``.ci/run``
 passed from a fresh clone with ``HOME`` unset in 626 s (10.4 minutes), with
-a load average of 10.8 from other runs when it started. The release proofs
-set that time, and the mutant run took 471 s beside them.
+a load average of 10.8 from other runs when it started. On 17e67ee, with the
+spare stage in the bank's placement and the spare checks, it passed in 581 s
+(9.7 minutes) from a load average of 2.0. The release proofs set that time
+(581 s), and the mutant run took 438 s beside them.
