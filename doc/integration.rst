@@ -59,11 +59,13 @@ timing reports, the insertion delay (the SRAM clock pins are sinks of the
 tree), the budgets' flat shares of the response link, and the power of each
 bank.
 
-In release 1.3 every flat share is within the bank's budgets (run 29): the
-response link takes at most 532.5 ps of its 560 ps, at bank 7, and no bank
-input changes earlier than 19.2 ps before the bank's mean clock at FF. The
-budget table was written again on release 1.4's ECO'd levels (run 30). No
-share moved by more than 0.1 ps.
+In release 2.0 every flat share is within the bank's budgets (run 34): the
+response link takes at most 488.8 ps of its 560 ps, at bank 6, the inputs at
+most 159.4 ps of their 200 ps and 130.2 ps of their 220 ps, and no bank input
+changes earlier than 22.0 ps before the bank's mean clock at FF. The top's
+repair times every bank output as if it left at the end of its budget (see
+the plan, section "Timing"), because a bank's view alone let the top take
+582.0 ps outside bank 4's response link in run 33.
 
 ``make handoff`` delivers the levels that ``make signoff`` built from the
 same commit, revision 2 in the RTL (see the interface specification, section

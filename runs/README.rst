@@ -532,7 +532,7 @@ sign-off's record check holds later runs within 2% of it.
    * - 33
      - ce22be9
      - both
-     - ``make signoff`` from a clean checkout into an empty build folder: revision 2 in the RTL, 28 spare groups in the bank and 28 at the top, SIGNOFF PASS at ``amu_bank`` (mutants 27 of 30) and ``amu_top``, own checks passed in 2,745 s; ``make release`` and ``make handoff`` on the same build; the sign-off of release 2.0
+     - ``make signoff`` from a clean checkout into an empty build folder: revision 2 in the RTL, 28 spare groups in the bank and 28 at the top, SIGNOFF PASS at ``amu_bank`` (mutants 27 of 30) and ``amu_top``, own checks passed in 2,745 s; ``make release`` passed, ``make handoff`` failed on bank 4's response link share (582.0 ps against its 560 ps budget)
      - bank +14.7, top +34.0 (sign-off), +25.4 (flat)
      - 0
      - bank +8.2, top +9.0 (sign-off), +8.7 (flat)
@@ -541,3 +541,15 @@ sign-off's record check holds later runs within 2% of it.
      - 17,840 with 504 spares and 9 macros; 30,406 with 504 spares and 8 banks; 186.75 mW
      - as run 29
      - :doc:`release_2_0`, ``signoff_run33_amu_bank.txt``, ``signoff_run33_amu_top.txt``
+   * - 34
+     - 16cb5c5
+     - both
+     - ``make signoff`` from a clean checkout into an empty build folder, with the top's repair timing the bank outputs at their budgets: bank equal to run 33's, SIGNOFF PASS at ``amu_bank`` and ``amu_top``, own checks passed in 2,637 s; ``make release`` and ``make handoff`` passed on the same build (response link shares at most 488.8 ps of 560 ps); the sign-off of release 2.0
+     - bank +14.7, top +29.0 (sign-off), +21.6 (flat)
+     - 0
+     - bank +8.2, top +8.9 (sign-off), +8.7 (flat)
+     - bank 1, top 6 tracks after repair
+     - 0
+     - 17,840 with 504 spares and 9 macros; 31,118 with 504 spares and 8 banks; 186.77 mW
+     - as run 29
+     - :doc:`release_2_0`, ``signoff_run34_amu_bank.txt``, ``signoff_run34_amu_top.txt``

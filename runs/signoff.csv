@@ -38,20 +38,20 @@ amu_top,bench_cycles,6344
 amu_top,bench_latency_max_cycles,9
 amu_top,bench_latency_min_cycles,9
 amu_top,bench_random_atomics_per_cycle,3.281
-amu_top,cell_area_um2,4843.56
+amu_top,cell_area_um2,4880.55
 amu_top,core_area_um2,18214
 amu_top,die_area_um2,121096
 amu_top,excepted_endpoints,4
 amu_top,exceptions,4
-amu_top,hold_slack_ns,0.008998
+amu_top,hold_slack_ns,0.008923
 amu_top,latency_spread_cycles,0
 amu_top,max_delays_ns,0.555
 amu_top,period_ns,1
-amu_top,power_mw,186.745
-amu_top,setup_slack_ns,0.034007
+amu_top,power_mw,186.771
+amu_top,setup_slack_ns,0.028957
 amu_top,synth_cells,19773
 amu_top,timed_endpoints,32080
-amu_top,wire_length_um,507994
+amu_top,wire_length_um,509564
 amu_top_eco,bench_atomics_per_cycle,4
 amu_top_eco,bench_cycles,6344
 amu_top_eco,bench_latency_max_cycles,9

@@ -9,7 +9,7 @@ bit for bit release 1.3's (``7_global_place.def``, sha256 ``f6dc3164``), so the
 bank's figures differ only by its spares. The top's global placement reads the
 new bank's views and so differs from release 1.3's before its spares are
 placed. The pictures in ``doc/images`` were first drawn from this build and are now
-run 33's.
+those of release 2.0 (runs 33 and 34).
 
 The first bank build put each channel's group at the middle of the pin
 column, among the write data inputs. The cells that drive the write data took

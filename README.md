@@ -10,36 +10,37 @@ an AHB-Lite slave holds the configuration and counters.
 The block is delivered as one hard macro in ASAP7, `amu_top`, with the bank
 partition `amu_bank` hardened once and placed eight times in two columns
 around a spine. It runs on one clock, `fab_clk`. The specification asks for
-0.9 GHz, and releases 1.3 and 1.4 are built for a 1.0 GHz speed grade.
-Release 1.4 is revision 2 of the function (an owner's failed acquire is a
-plain failed CAS, and `ID` reads 0x414D5502), made as an ECO of six cells on
-release 1.3's routed layout, and is signed off at 1.000 ns. Revision 2 is now
-in the RTL of this commit, which is the base of release 2.0 (revision 2 with
-spare cell groups at both levels), not yet signed off.
+0.9 GHz, and releases 1.3 to 2.0 are built for a 1.0 GHz speed grade.
+Release 2.0 is revision 2 of the function (an owner's failed acquire is a
+plain failed CAS, and `ID` reads 0x414D5502) built from its RTL, with 28
+groups of spare cells in each bank and 28 at the top for later metal-only
+changes, and is signed off at 1.000 ns. Release 1.4 made revision 2 as an ECO
+of six cells on release 1.3's routed layout.
 
 ![Routed top level](doc/images/amu_top_routed.png)
 
-The picture shows the routed top of release 1.3's logic with the spare cell
-groups marked in green, built from commit 264b6f8.
+The picture shows the routed top of release 2.0 with the spare cell groups
+marked in green, from run 34 (`make signoff` on a clean checkout of commit
+16cb5c5).
 
 ## Targets
 
-| Target | Specification | Release 1.1, revision 1, run 19 (62f0165, signed off at 0.9 GHz) | Release 1.4, revision 2, run 32 (c2600ad, signed off at 1.0 GHz) |
+| Target | Specification | Release 1.1, revision 1, run 19 (62f0165, signed off at 0.9 GHz) | Release 2.0, revision 2, run 34 (16cb5c5, signed off at 1.0 GHz) |
 |---|---|---|---|
-| Setup at SS, bank / top / flat | 0.9 GHz at SS | +55.4 / +12.5 / +4.6 ps at 1.111 ns | +22.1 / +28.1 / +17.2 ps at 1.000 ns |
-| Hold at FF, bank / top / flat | at SS and FF | +16.7 / +18.2 / +17.5 ps | +9.7 / +9.5 / +10.0 ps |
+| Setup at SS, bank / top / flat | 0.9 GHz at SS | +55.4 / +12.5 / +4.6 ps at 1.111 ns | +14.7 / +29.0 / +21.6 ps at 1.000 ns |
+| Hold at FF, bank / top / flat | at SS and FF | +16.7 / +18.2 / +17.5 ps | +8.2 / +8.9 / +8.7 ps |
 | Setup / hold uncertainty | 35 ps / 10 ps | in every constraint file | in every constraint file |
 | Request input and response output delay | 555 ps | constrained, met at sign-off | constrained, met at sign-off |
 | AHB input and output delay | 445 ps | constrained, met at sign-off | constrained, met at sign-off |
-| Clock insertion, flat at SS | 590 ps max | 454.4 ps (falling edge, skew 36.7 ps) | 398.3 ps (falling edge, skew 65.4 ps) |
-| Partition utilization | 53% at RTL freeze | 53% outline, 59.3% routed | 53% outline, 56.6% routed |
+| Clock insertion, flat at SS | 590 ps max | 454.4 ps (falling edge, skew 36.7 ps) | 388.2 ps (falling edge, skew 64.5 ps) |
+| Partition utilization | 53% at RTL freeze | 53% outline, 59.3% routed | 53% outline, 57.1% routed (0.7 points spares) |
 | Channel width | 12 um max | 10.8 um | 10.8 um |
-| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%) | 2.4% (bank 0%, top 13.1%) |
-| Static IR drop | 3% flat, 2.0% top and 1.0% bank | 1.02% top, 0.22% bank, 1.24% flat (estimate) | 0.96% top, 0.15% bank (estimate) |
+| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%) | 2.9% (bank 0%, top 16.3%) |
+| Static IR drop | 3% flat, 2.0% top and 1.0% bank | 1.02% top, 0.22% bank, 1.24% flat (estimate) | 1.00% top, 0.15% bank (estimate) |
 | Latency, every bank | at most 12 cycles, equal | 9 cycles in all eight banks | 9 cycles in all eight banks |
 | Throughput | 4 atomics per cycle (3.6 G/s) | 4.000 per cycle | 4.000 per cycle (4.0 G/s) |
-| Power on the sign-off workload | none | 499.2 mW (estimate) | 185.8 mW (estimate) |
-| Placed cells | about 170,000 | 212,549 | 172,430 |
+| Power on the sign-off workload | none | 499.2 mW (estimate) | 186.8 mW, 0.6 mW of it spares (estimate) |
+| Placed cells | about 170,000 | 212,549 | 173,838 (169,302 and 4,536 spares) |
 
 Bank and top slacks are sign-off's, on extracted parasitics with 5% OCV and
 the banks timed by their views at the top. Flat timing, insertion, SLVT share
@@ -52,7 +53,8 @@ register file is counted as 1.2 mW for IR.
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
-| 1.4, revision 2 | c2600ad | 32 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 90% on revision 2's draw with the register file checks (83.3% in run 30, from b152707) |
+| 2.0, revision 2 with spares | 16cb5c5 | 34 | 386.6 x 313.2 um, 121,096 um2 | revision 2 in the RTL, 28 spare groups in the bank and 28 at the top; period 1.000 ns; power 186.8 mW; top setup +29.0 ps, hold +8.9 ps; flat setup +21.6 ps, hold +8.7 ps; insertion 388.2 ps; static drop 1.00% top, 0.15% bank; 173,838 cells placed; bank and top mutants 90% |
+| 1.4, revision 2, ECO, built from its own commit | c2600ad | 32 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 90% on revision 2's draw with the register file checks (83.3% in run 30, from b152707) |
 | 1.3, 1.0 GHz, not signed off | 5eb5c3f | 29 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.8 mW; top setup +27.9 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; static drop 0.96% top, 0.15% bank; 172,417 cells placed; bank mutants 83.3% (open) |
 | 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
@@ -60,7 +62,7 @@ register file is counted as 1.2 mW for IR.
 
 Each release is built from its own commit, and its run record in
 [runs/](runs/README.rst) gives what changed, its figures and its open items:
-"Release 1.4: register file checks and sign-off", "Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
+"Release 2.0: revision 2 on a new base with spare cells", "Release 1.4: register file checks and sign-off", "Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
 top" (1.1) and "Closure on the fixed outline" (1.0). On later commits
 `TOP_OUTLINE=wide` still builds release 1.0's outline in place of the default
 `compact`, but the top's sign-off configuration holds the compact die's supply
@@ -75,19 +77,17 @@ the patch, the ECO's level scripts or its sign-off configurations.
 
 ## Open items
 
-Only `SIGNOFF PASS` at every level counts as signed off. Release 1.4 is the
-signed-off release of revision 2 at 1.000 ns: run 32 gave it at `amu_bank_eco`
-and `amu_top_eco`, the own checks passed on the ECO's files, and `make
-release` passed on that build. Release 1.1 stays the signed-off release of
-revision 1 at 0.9 GHz (run 19). Releases 1.2 and 1.3 give `SIGNOFF OPEN` on
-the rows of `signoff/pending`:
-
-- `amu_bank:mutants` is 83.3% (25 of 30 caught, 85% required) on the draw of
-  release 1.2, whose bank RTL release 1.3 keeps. No survivor changes what the
-  ports show in a zero-delay simulation, and release 1.3's testbench is
-  frozen, so the register file checks of revision 2's testbench do not reach
-  it.
-- `amu_top:levels` fails while the bank's report is not a pass.
+Only `SIGNOFF PASS` at every level counts as signed off. Release 2.0 is the
+signed-off release of revision 2 at 1.000 ns: run 34 gave `SIGNOFF PASS` at
+`amu_bank` and `amu_top` from a clean checkout of 16cb5c5, the own checks
+passed, and `make release` and `make handoff` passed on that build. Run 33,
+one commit of the top's flow earlier, passed sign-off too, but its hand-off
+found bank 4's response link over its budget (582.0 ps against 560 ps).
+`signoff/pending` is empty. Release 1.4 (run 32) signed off the same function
+as an ECO, and release 1.1 stays the signed-off release of revision 1 at
+0.9 GHz (run 19). Releases 1.2 and 1.3 were left open on the bank's mutant
+draw of their frozen testbench (83.3%, 85% required) and on the top's
+`levels` row that followed from it.
 
 These weaknesses are known and stay open:
 
@@ -109,7 +109,20 @@ These weaknesses are known and stay open:
 - The hand-off constraints are timed against the project's in single
   precision, so their check rests on both sessions doing the same arithmetic.
 - Some release proofs hold `scan_en` low or start in reset
-  ([Release proofs](proofs/README.rst) lists which).
+  ([Release proofs](proofs/README.rst) lists which), and the bank's and the
+  top's proofs leave out revision 2's own case by an assumption.
+- The proofs read release 1.2's model of the register file, because the
+  formal front end cannot elaborate the monitor package that the model now
+  reports to.
+- The top's clock stage weights each bank by 4,915 clock pins when it aims
+  the port registers at the flat mean arrival, where a bank now has 4,971
+  with its spare flops.
+- A spare flop is the block's earliest clock sink (323.7 ps flat), so the
+  spares are counted in the flat skew of 64.5 ps.
+- The spare check has no list of spares in use, so a change that uses a
+  spare gate will fail its tie and output items until one is added.
+- The top's repair times the bank outputs at their budgets, but not the
+  inputs, whose flat shares stay well inside their budgets without it.
 
 ## Building and testing
 
