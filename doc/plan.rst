@@ -616,7 +616,7 @@ AHB slave (317)                   the spine's north end, between banks 6 and 7  
 .. image:: images/amu_top_placed.png
    :width: 300
 
-The picture shows the placed spine of run 33 (ce22be9) between the bank edges:
+The picture shows the placed spine of release 2.0 (runs 33 and 34) between the bank edges:
 link registers green, response buffers yellow, port registers light green,
 output registers pink, the AHB slave orange and the spare cells blue, with the
 other cells grey.
@@ -716,13 +716,15 @@ starting with ``#`` are comments, and the other lines are of two kinds:
 - ``cell INSTANCE MASTER X Y ORIENT``: a spare cell's lower-left corner in um
   with three decimals and its orientation, both as the DEF gives them.
 
-The layouts of run 33 (ce22be9, release 2.0) have 28 groups in the bank (16
+The layouts of release 2.0 (runs 33 and 34, whose placements are the same)
+have 28 groups in the bank (16
 in rows, four in channels, one at the lock macro's pins, two in bays and five
 added for the reach) and 28 at the top (24 in columns, two among the port
 registers and two at the AHB slave), 504 cells and 69.0 um2 at each level.
 The spares raise the bank's cell density from 56.6% (release 1.4, run 32) to
-57.1% of the core, 0.7 points of which are spares, and the top's legalizer
-utilization from 79.1% to 79.2%. On the final layouts the farthest bank
+57.1% of the core, 0.7 points of which are spares. The top's legalizer
+utilization stays at 79.1% (93,454 um2 of placed cells against 93,399 um2 in
+run 32). On the final layouts the farthest bank
 register or macro pin lies 18.5 um from a group centre and the farthest top
 register 27.2 um. The record "Release 2.0" gives the timing, power and hold
 buffers against release 1.4, and the record "Spare cell groups" a first
@@ -731,7 +733,7 @@ build of the stage on release 1.3's RTL.
 .. image:: images/amu_bank_placed.png
    :width: 600
 
-The picture shows the placed bank of run 33 with the spare cells in green.
+The picture shows the placed bank of release 2.0 with the spare cells in green.
 
 Layers
 ~~~~~~

@@ -70,7 +70,7 @@ Groups                                     28: 16 in rows, 4 in pin    28: 24 in
                                            5 added for reach           AHB slave
 Spare cells, area                          504, 69.0 um2               504, 69.0 um2
 Cells of the function                      17,336                      29,902
-Cell density (run 32 to run 33)            56.6% to 57.1% of the core  79.1% to 79.2% (legalizer)
+Cell density (run 32 to run 33)            56.6% to 57.1% of the core  79.1% at placement in both
 Farthest register or macro pin             18.5 um (lock macro         27.2 um (a port buffer's
 from a group centre                        ``wmask_in[31]``)           operand register)
 Reach required                             20 um                       30 um
