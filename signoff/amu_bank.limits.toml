@@ -31,3 +31,13 @@ uncertainty_ns = [0.010, 0.035]
 figure = "die_area_um2"
 min = 11130
 max = 11140
+
+[[goal]]
+figure = "die_width_um"
+min = 166.31
+max = 166.33
+
+[[goal]]
+figure = "die_height_um"
+min = 66.95
+max = 66.97
