@@ -137,22 +137,26 @@ Status  Meaning                                 Original value
 
 Status 4 is given for a reserved opcode, an unsupported size, a disabled window
 or a disabled host. Status 5 is given for a misaligned offset on a request that
-does not get status 4. Statuses 0 to 3 carry the word's true original value and
-map to a successful completion at the ingress tile.
+does not get status 4. A request that gets status 4 or 5 passes through the bank
+that offset[7:5] selects, in its place in that bank's order. Statuses 0 to 3
+carry the word's true original value and map to a successful completion at the
+ingress tile.
 
 Latency and throughput
 ----------------------
 
 With no other request in flight to the same bank or to the same response port,
-and with ``rspP_ready`` high, a response is transferred exactly 9 edges after
-its request, for every bank. A parked CAS takes longer (see Locks).
+none waiting ahead of it in its own port, and with ``rspP_ready`` high, a
+response is transferred exactly 9 edges after its request, for every bank. A
+parked CAS takes longer (see Locks).
 
-Each bank executes one operation per cycle, including back-to-back operations
-to one word. A port accepts one request per cycle while its two-entry buffer
-has room, and each response port presents one response per cycle. The four
-ports carry four operations per cycle when, in each cycle, the four ports'
-oldest requests target four different banks. Uniformly random offsets give
-fewer, because each port is served in order.
+Each bank executes one operation per cycle, including back-to-back operations to
+one word. A port accepts one request per cycle while its two-entry buffer has
+room, and each response port presents one response per cycle. The four ports
+carry four operations per cycle when, in each cycle, the four ports' oldest
+requests target four different banks and come from hosts of four different
+response ports. Uniformly random offsets give fewer, because each port is served
+in order.
 
 Ordering
 --------
@@ -168,7 +172,8 @@ bank.
    requests, even to idle banks.
 3. Between different ports the grant order to one bank is free. A round-robin
    arbiter decides it, except that a port whose oldest request has waited for
-   at least the aging threshold is served first, the longest-waiting first.
+   at least the aging threshold, counted from the cycle in which it became its
+   port's oldest request, is served first, the longest-waiting first.
 4. Requests to different banks are independent, and their order is free.
 5. The responses of one bank are presented (``rspP_valid`` first high) in the
    order in which the bank completed them, at most one per cycle. The bank
@@ -233,8 +238,8 @@ waits and in what order. The waiter mask in the lock table is rewritten from
 them whenever the lock entry is written, can be stale after a time-out, and is
 never used for a decision.
 
-A time-out response appears no earlier than the park time-out after the CAS
-parked, and at most W cycles later than that when the bank and its response
+A time-out response is presented no earlier than the park time-out after the CAS
+parked, and at most W + 2 cycles later than that when the bank and its response
 port are otherwise idle. A CAS parks at the edge where it would otherwise
 complete, 5 edges after its request transfer when uncontended.
 
@@ -270,9 +275,11 @@ Address  Name                Type  Reset        Content
 
 Unlisted bits read 0. The counters are 32 bits wide and wrap. A request is
 counted at its request transfer and a response at its response transfer. A
-counter read includes every event 4 or more cycles before the read's data
-phase, and none after it. Writing 1 to counter clear sets every counter to 0;
-events in the 4 cycles before the write may be counted or lost.
+counter read whose address phase ends at edge a includes every event at edge
+a - 4 or earlier and none after edge a. Writing 1 to counter clear sets every
+counter to 0. For a clear whose data phase ends at edge e, events at edge e - 5
+or earlier are cleared, those at e - 4 to e - 1 may be counted or lost, and
+those from e on are counted.
 
 A request from a disabled host, or any request while the window is disabled,
 completes with status 4 at the normal latency.
