@@ -509,8 +509,9 @@ output forces ``reqP_ready`` and ``rspP_valid`` low and drives every reset
 inside the top, so those outputs change only after a clock edge, even when
 ``fab_rst_n`` falls while the ingress tiles are running. The AHB slave keeps a
 two-flop responder working through reset that answers any transfer in reset
-with the ERROR response. Each bank's ``rst_n`` comes from a top register, so the
-banks leave reset one cycle after the top.
+with the ERROR response. Each bank's ``rst_n`` comes from a top register and is
+registered again at the bank's pin, so the banks leave reset two cycles after
+the top.
 
 Floorplan
 ---------
