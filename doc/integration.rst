@@ -225,9 +225,9 @@ Reset and test
 
 Hold ``fab_rst_n`` low for at least 160 ``fab_clk`` cycles with the clock
 running, and apply such a reset after every scan shift, which overwrites the
-memories. The scan chains run from ``scan_in[i]`` through the top's own flops
-and banks 0 to 7 to ``scan_out[i]``, about 11,550 flops each. ``scan_en`` must
-be low in functional mode.
+memories. The scan chains run from ``scan_in[i]`` through banks 0 to 7 and
+then the top's own flops to ``scan_out[i]``, about 11,550 flops each.
+``scan_en`` must be low in functional mode.
 
 Spare cells
 -----------
