@@ -2,8 +2,7 @@ Power and area recovery
 =======================
 
 Release 1.2 recovers power and cells at both levels without changing the
-function, the bank outline and pins, the compact top die and pins, the
-constraints or the budgets. It starts from the breakdown of run 19 (run
+function, the pins, the constraints or the budgets. It starts from the breakdown of run 19 (run
 record "Release 1.1 power and cell breakdown"), which found two large sinks:
 the register files' clock pins, which take 43.5 of each bank's 59.8 mW, and
 the hold buffers on scan links, 4,829 of the bank's 5,487 and 6,199 of the
@@ -338,8 +337,12 @@ Static IR drop               3% flat, shared as 2.0% top and        0.95% flat (
 Setup / hold uncertainty     35 ps / 10 ps                          in every constraint file
 ===========================  =====================================  ================================================
 
-The bank outline and the top's die are release 1.1's. Each register file is
-counted as 1.2 mW for power and IR on top of its view.
+The bank's floorplan sized its core again from this release's synthesis, so
+the bank die is 161.136 x 69.120 um (11,138 um2, core 10,162 um2) against
+release 1.1's 166.320 x 66.960 um (11,137 um2, core 10,148 um2). The top's die
+follows from the bank and is 386.64 x 313.20 um (121,096 um2) against release
+1.1's 397.008 x 304.560 um (120,913 um2). Each register file is counted as
+1.2 mW for power and IR on top of its view.
 
 Open items at release
 ~~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,7 @@ register file is counted as 1.2 mW for IR.
 | 2.0, revision 2 with spares | 16cb5c5 | 34 | 386.6 x 313.2 um, 121,096 um2 | revision 2 in the RTL, 28 spare groups in the bank and 28 at the top; period 1.000 ns; power 186.8 mW; top setup +29.0 ps, hold +8.9 ps; flat setup +21.6 ps, hold +8.7 ps; insertion 388.2 ps; static drop 1.00% top, 0.15% bank; 173,838 cells placed; bank and top mutants 90% |
 | 1.4, revision 2, ECO, built from its own commit | c2600ad | 32 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 90% on revision 2's draw with the register file checks (83.3% in run 30, from b152707) |
 | 1.3, 1.0 GHz, not signed off | 5eb5c3f | 29 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.8 mW; top setup +27.9 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; static drop 0.96% top, 0.15% bank; 172,417 cells placed; bank mutants 83.3% (open) |
-| 1.2, not signed off | 438beb4 | 24 | 397.0 x 304.6 um, 120,913 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
+| 1.2, not signed off | 438beb4 | 24 | 386.6 x 313.2 um, 121,096 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
 | 1.1 | 62f0165 | 19 | 397.0 x 304.6 um, 120,913 um2 | power 499.2 mW; top setup +12.5 ps, hold +18.2 ps; flat setup +4.6 ps, hold +17.5 ps; insertion 454.4 ps; static drop 1.02% top, 0.22% bank; 212,549 cells placed |
 | 1.0 | 109f7ed, released at 2d01150 | 13 | 397.0 x 375.8 um, 149,211 um2 | top setup +36.6 ps, hold +18.3 ps; flat setup +53.6 ps, hold +17.5 ps; insertion 472.9 ps; static drop 0.65% top, 0.22% bank; 215,729 cells placed |
 
