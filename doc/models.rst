@@ -231,7 +231,7 @@ What the models leave out
   Responses are checked where B4 receives them.
 - Expiry of the park time-out and the time-out response are one free event.
   An expired entry that is still parked behaves exactly like one that is not
-  expired, so this loses no behaviour, but the delay bound of W cycles is not
+  expired, so this loses no behaviour, but the delay bound of W + 2 cycles is not
   checked.
 - The waiter mask is not modelled, because no decision reads it.
 - Configuration changes, reset, status 4 and 5, and the counters are not
