@@ -38,10 +38,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Take the core that was sized at RTL freeze from the target utilization
+# Take the core fixed at RTL freeze
 # Heights go in steps of 2.16 um and widths in steps of 0.432 um, the common multiples of the rows, sites
-# and M4 and M5 tracks, so that a mirrored copy of the bank keeps every grid. Sized again from a later
-# synthesis, the outline would follow the netlist (1.000 ns grew it by one step, run 26).
+# and M4 and M5 tracks, so that a mirrored copy of the bank keeps every grid.
 lassign $frozen_core core_width core_height
 
 # Keep the macro row and its channels inside the core

@@ -23,8 +23,9 @@ set corner SS
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.53
-# Core fixed at RTL freeze: 53% of the synthesized area with scan flops and the nine register files
-set frozen_core {156.816 64.800}
+# Outline fixed at RTL freeze: die 166.320 x 66.960 um, core 162.000 x 62.640 um inside the 2.16 um margins,
+# 53% of the synthesized area at freeze with scan flops and the nine register files
+set frozen_core {162.000 62.640}
 set utilization_limit 0.65
 set aspect_ratio 2.5
 # The core edge sits on a common multiple of the row height and the M4 track pitch,
