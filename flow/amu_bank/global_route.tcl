@@ -27,6 +27,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+report_corners held
+
+# Repair setup once more, since hold buffers at the register files' write data pins take up to 25 ps of it
+functional_mode 1
+repair_timing -setup -setup_margin $setup_margin
+functional_mode 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
