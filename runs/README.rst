@@ -553,3 +553,51 @@ sign-off's record check holds later runs within 2% of it.
      - 17,840 with 504 spares and 9 macros; 31,118 with 504 spares and 8 banks; 186.77 mW
      - as run 29
      - :doc:`release_2_0`, ``signoff_run34_amu_bank.txt``, ``signoff_run34_amu_top.txt``
+   * - 35a
+     - e1caefd
+     - amu_bank
+     - bank on the frozen outline (166.320 x 66.960 um) with the register file checks derated; detailed routing left 15 violations at pins of data macros 2 and 6, and extraction stopped on 4 shorts to the supply stripes
+     - +1.4 (flow, routed)
+     - 0
+     - +7.3 (flow, routed)
+     - 18 tracks over the adjusted capacity, all with free tracks
+     - 15
+     - not counted
+     - 11,137
+     - :doc:`frozen_outline`
+   * - 35b
+     - a4f20e6
+     - both
+     - the route stage holds the M5 track inside each violating register-file pin while it routes those nets again: bank routed clean; bank sign-off ``slack`` +12.6 ps, flat timing +2.3 ps on data macro 5's write data
+     - bank +12.6 (sign-off), top +16.0 (flow), +2.3 (flat)
+     - 0
+     - bank +8.5 (sign-off), top +11.6 (flow), +8.6 (flat)
+     - as run 35a
+     - 0
+     - not counted
+     - 11,137 and 120,913
+     - :doc:`frozen_outline`
+   * - 35c
+     - 8537fe9
+     - both
+     - a setup repair after the bank's hold repair at global route: bank +30.9 ps at global route, +16.9 ps routed (flow)
+     - bank +16.9, top +16.2 (flow), +17.4 (flat)
+     - 0
+     - bank +6.7, top +11.0 (flow), +9.3 (flat)
+     - bank 17 tracks over the adjusted capacity after repair
+     - 0
+     - bank 17,603 with 504 spares and 9 macros
+     - 11,137 and 120,913
+     - :doc:`frozen_outline`
+   * - 35
+     - 8537fe9
+     - both
+     - ``make signoff`` from a clean checkout into an empty build folder: bank on its RTL-freeze outline, register file checks derated, SIGNOFF PASS at ``amu_bank`` and ``amu_top``, own checks passed in 3,484 s; the sign-off of release 2.0
+     - bank +24.9, top +13.4 (sign-off), +17.4 (flat)
+     - 0
+     - bank +9.2, top +10.6 (sign-off), +9.3 (flat)
+     - bank 17, top 395 tracks over the adjusted capacity after repair, all with free tracks
+     - 0
+     - 17,603 with 504 spares and 9 macros; 31,232 with 504 spares and 8 banks; 186.33 mW
+     - 11,137 and 120,913
+     - :doc:`frozen_outline`, ``signoff_run35_amu_bank.txt``, ``signoff_run35_amu_top.txt``

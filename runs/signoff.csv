@@ -4,18 +4,18 @@ amu_bank,bench_cycles,6344
 amu_bank,bench_latency_max_cycles,9
 amu_bank,bench_latency_min_cycles,9
 amu_bank,bench_random_atomics_per_cycle,3.281
-amu_bank,cell_area_um2,3277.69
-amu_bank,core_area_um2,10161.7
-amu_bank,die_area_um2,11137.7
+amu_bank,cell_area_um2,3255.45
+amu_bank,core_area_um2,10147.7
+amu_bank,die_area_um2,11136.8
 amu_bank,excepted_endpoints,0
 amu_bank,exceptions,2
-amu_bank,hold_slack_ns,0.00821
+amu_bank,hold_slack_ns,0.009216
 amu_bank,period_ns,1
-amu_bank,power_mw,21.1129
-amu_bank,setup_slack_ns,0.014734
+amu_bank,power_mw,21.0443
+amu_bank,setup_slack_ns,0.024934
 amu_bank,synth_cells,14305
 amu_bank,timed_endpoints,22486
-amu_bank,wire_length_um,168011
+amu_bank,wire_length_um,175570
 amu_bank_eco,bench_atomics_per_cycle,4
 amu_bank_eco,bench_cycles,6344
 amu_bank_eco,bench_latency_max_cycles,9
@@ -38,20 +38,20 @@ amu_top,bench_cycles,6344
 amu_top,bench_latency_max_cycles,9
 amu_top,bench_latency_min_cycles,9
 amu_top,bench_random_atomics_per_cycle,3.281
-amu_top,cell_area_um2,4880.55
-amu_top,core_area_um2,18214
-amu_top,die_area_um2,121096
+amu_top,cell_area_um2,4888.37
+amu_top,core_area_um2,17704.6
+amu_top,die_area_um2,120913
 amu_top,excepted_endpoints,4
 amu_top,exceptions,4
-amu_top,hold_slack_ns,0.008923
+amu_top,hold_slack_ns,0.010632
 amu_top,latency_spread_cycles,0
 amu_top,max_delays_ns,0.555
 amu_top,period_ns,1
-amu_top,power_mw,186.771
-amu_top,setup_slack_ns,0.028957
+amu_top,power_mw,186.325
+amu_top,setup_slack_ns,0.013352
 amu_top,synth_cells,19773
 amu_top,timed_endpoints,32080
-amu_top,wire_length_um,509564
+amu_top,wire_length_um,509599
 amu_top_eco,bench_atomics_per_cycle,4
 amu_top_eco,bench_cycles,6344
 amu_top_eco,bench_latency_max_cycles,9
