@@ -59,19 +59,21 @@ timing reports, the insertion delay (the SRAM clock pins are sinks of the
 tree), the budgets' flat shares of the response link, and the power of each
 bank.
 
-In release 2.0 every flat share is within the bank's budgets (run 34): the
-response link takes at most 488.8 ps of its 560 ps, at bank 6, the inputs at
-most 159.4 ps of their 200 ps and 130.2 ps of their 220 ps, and no bank input
-changes earlier than 22.0 ps before the bank's mean clock at FF. The top's
+In release 2.0 every flat share is within the bank's budgets (run 35): the
+response link takes at most 411.9 ps of its 560 ps, at bank 7, the request
+link at most 151.8 ps of its 220 ps, the other functional inputs at most 128.7
+ps of their 200 ps, and no bank input changes earlier than 18.0 ps before the
+bank's mean clock at FF. The top's
 repair times every bank output as if it left at the end of its budget (see
-the plan, section "Timing"), because a bank's view alone let the top take
-582.0 ps outside bank 4's response link in run 33.
+the plan, section "Timing"), because a bank's view alone does not keep the
+top from taking more than the budget outside a response link.
 
 ``make handoff`` delivers the levels that ``make signoff`` built from the
 same commit, revision 2 in the RTL (see the interface specification, section
 "Revisions"). Release 1.4, release 1.3's layout with the ECO's six cells, is
-delivered from its own commit (c2600ad). Pins, outline and budgets are
-release 1.3's in every later release.
+delivered from its own commit (c2600ad). Pins and budgets are release 1.3's.
+The bank stands on its RTL-freeze outline, 166.320 x 66.960 um, as in release
+1.1, and the top's die follows from it.
 
 How the top's views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,11 +90,10 @@ The slow view is checked against flat timing: every request, response and AHB
 port is timed both ways against an ideal clock edge at the port, with no
 outside delay, and ``view_against_flat.rpt`` gives each port group's worst
 requirement both ways and the largest difference at any one port. In release
-1.3 (run 29) the view asks up to 12.1 ps more than flat timing on the request
-inputs (at ``req3_operand[108]``), up to 8.3 ps more on the AHB outputs, under
-2 ps more elsewhere, and at most 0.2 ps less, because the timer that writes
-the view gives multi-input AND-OR gates more delay than the static timer that
-runs flat timing. Releases 1.2 and 1.1 asked up to 14.3 and 22.3 ps more.
+2.0 (run 35) the view asks up to 12.6 ps more than flat timing on the request
+inputs (at ``req1_operand[12]``), up to 5.6 ps more on the AHB inputs and under
+1 ps more elsewhere, because the timer that writes the view gives multi-input
+AND-OR gates more delay than the static timer that runs flat timing.
 
 The abstract blocks M1 to M7 over the whole die, with the signal pins on its
 edges, and lists the M8 and M9 supply straps as ``VDD`` and ``VSS`` pins. M8 and M9
@@ -104,12 +105,12 @@ Floorplan
 
 The die is 397.008 x 304.560 um (0.121 mm2). Signals use M1 to M7, and M8 and
 M9 carry power only. Every request and response pin (``reqP_*``, ``rspP_*``)
-is on the south edge between x = 168.49 and 228.43 um, under the spine between
+is on the south edge between x = 168.49 and 228.40 um, under the spine between
 the bank columns, with ``fab_clk`` (M5, x = 195.708 um), ``fab_rst_n`` and the
 scan ports between ports 1 and 2. Ports 0 to 3 follow each other from west to
 east. The pins stand on M3 and M5 at 0.144 um and on M7 at 0.192 um, and the
 DEF and the abstract give each position. The AHB pins are on the north edge
-between x = 183.5 and 213.5 um, on M3 and M5. Release 1.0's die was 397.0 x
+between x = 183.5 and 213.2 um, on M3 and M5. Release 1.0's die was 397.0 x
 375.8 um with the port pins spread over 288 um of the south edge.
 
 Clock and timing
@@ -127,22 +128,23 @@ of 590 ps.
 Balance your port tiles to the flat mean arrival in the table below. It is the
 mean clock arrival over every register of both levels, the arrival from which
 flat timing counts the port budgets. The port and output registers are clocked
-close to it, 6.6 ps after it on average at SS. The top's own sign-off counts
-the port budgets from the mean over the top's registers alone, which comes
-15.3 ps earlier. The figures are from run 29:
+close to it at SS, the port registers 4.3 ps after it on average and the
+output registers 0.6 ps before it. The top's own sign-off counts the port
+budgets from the mean over the top's registers alone, which comes 16.1 ps
+earlier. The figures are from run 35:
 
 ==========================================  ==============  ==============
 Clock arrival, rising edge, late (ps)       SS              FF
 ==========================================  ==============  ==============
-flat mean, to balance the tiles to          372.2           237.9
-mean of the top's own registers             356.9           226.0
-port registers (``reqP_`` side)             369.4 to 389.4  226.2 to 248.9
-output registers (``rspP_`` side)           366.6 to 376.4  235.4 to 241.2
+flat mean, to balance the tiles to          379.8           241.9
+mean of the top's own registers             363.7           223.6
+port registers (``reqP_`` side)             377.2 to 394.2  230.3 to 244.3
+output registers (``rspP_`` side)           376.7 to 392.1  231.0 to 240.0
 ==========================================  ==============  ==============
 
-The top's registers lead the banks' by 18.0 ps at SS and 14.0 ps at FF. The
+The top's registers lead the banks' by 19.0 ps at SS and 21.6 ps at FF. The
 lead is set so that the top's link registers change a bank's inputs no
-earlier than 25 ps before the bank's mean clock at FF (19.2 ps in run 29),
+earlier than 25 ps before the bank's mean clock at FF (18.0 ps in run 35),
 which is the bank's earliest-input budget.
 
 The port budgets count from the mean clock arrival at the registers:
@@ -180,8 +182,7 @@ worst setup and hold slack of the paths from every input and to every output
 port, agree within the rounding of the written times. The timer writes times
 in ps with four decimals, and a port's slack adds three of them (the period,
 the uncertainty and the port's delay), so with the compared slacks kept to six
-decimals the limit is 0.000151 ps. On run 32's layouts of release 1.4 and run
-30's of release 1.3 no slack differed at all.
+decimals the limit is 0.000151 ps. On run 35's layouts no slack differed at all.
 ``make handoff`` also moves one port's hold budget by 1 ps in a copy of a
 written file and fails unless the check catches it. ``make check-handoff-sdc``
 reads each file at its own corner in a clean session.
@@ -204,9 +205,9 @@ every M9 strap of its net that it covers. Static IR drop is budgeted at 2.0% in
 the top and 1.0% in each bank. Each register file is counted as 1.2 mW.
 
 On the sign-off workload (four requests a cycle, at 1.000 ns) the block draws
-185.8 mW, 21.0 mW in each bank and 18.1 mW in the top's own cells, 9.6 mW of
-it leakage at TT, with a static drop of 0.96% in the top and 0.15% in the
-bank (run 29). These figures
+186.3 mW, 21.0 mW in each bank and 18.0 mW in the top's own cells, 9.6 mW of
+it leakage at TT, with a static drop of 0.92% in the top and 0.19% in the
+bank (run 35). These figures
 rest on the register file's typical-only view and are estimates. Each
 register file's read and write clocks are gated by the port's enable, so the
 figure follows the workload's SRAM traffic.

@@ -185,7 +185,9 @@ Timing
 The clock period is 1000 ps at SS (0.63 V, 100 C) for setup, and hold is met at
 SS and FF. Every path carries 35 ps of setup and 10 ps of hold uncertainty, 5%
 on-chip variation on cells and nets, and 10% on the SRAMs, whose only view is
-typical. Figures that rest on that view are estimates.
+typical. The SRAMs' derate covers their setup and hold checks as well as their
+delays, and it makes both checks larger at every corner, so the view's 50 ps
+checks are timed as 55 ps. Figures that rest on that view are estimates.
 
 The bank's critical loop runs from the B2 and B3 registers through a 3:1
 operand select, the 64-bit adder, the result select and the write data to the
@@ -196,7 +198,8 @@ reaches the adder.
 The SRAM needs 50 ps of hold (55 ps derated) against a clock-to-output of
 about 36 ps at FF, so each register that drives an SRAM pin directly needs
 about 30 ps of hold delay. That is inserted as buffers on the address, enable
-and mask nets, away from the B3 data path.
+and mask nets, away from the B3 data path. In run 35 the lock macro's write
+enable keeps 51.7 ps of hold slack at FF against the 55 ps requirement.
 
 The layout flow repairs setup at SS and hold at FF with margins above the
 uncertainty. Each margin covers what sign-off and flat timing were seen to
@@ -532,9 +535,12 @@ flop is counted as its scan twin. The count is below the early estimate of
 19,000 cells because the wide registers need little logic beside them, and W
 is already at its largest allowed value, so the estimate was corrected rather
 than the design padded. At 53% utilization the core is (2,528 + 2,851) /
-0.53, about 10,150 um2, which gives 162.4 x 62.6 um of core in a die of
-166.3 x 67.0 um at 2.48:1. The outline is fixed at RTL freeze from the
-synthesized area.
+0.53, about 10,150 um2. With widths in steps of 0.432 um and heights in steps
+of 2.16 um, the common multiples of the rows, sites and M4 and M5 tracks, that
+gives a core of 162.000 x 62.640 um (10,148 um2) and, with 2.16 um margins, a
+die of 166.320 x 66.960 um (11,137 um2) at 2.48:1. This outline was fixed at
+RTL freeze. The floorplan takes these figures and does not size the core again
+from a later synthesis, and sign-off holds the die's width and height to them.
 
 The corrected cell count is the synthesized one: 14,116 cells a bank and
 27,256 at the top, 140,184 in all against the requirements' estimate of about
@@ -617,7 +623,7 @@ AHB slave (317)                   the spine's north end, between banks 6 and 7  
 .. image:: images/amu_top_placed.png
    :width: 300
 
-The picture shows the placed spine of release 2.0 (runs 33 and 34) between the bank edges:
+The picture shows the placed spine of release 2.0 (run 35) between the bank edges:
 link registers green, response buffers yellow, port registers light green,
 output registers pink, the AHB slave orange and the spare cells blue, with the
 other cells grey.
@@ -717,17 +723,15 @@ starting with ``#`` are comments, and the other lines are of two kinds:
 - ``cell INSTANCE MASTER X Y ORIENT``: a spare cell's lower-left corner in um
   with three decimals and its orientation, both as the DEF gives them.
 
-The layouts of release 2.0 (runs 33 and 34, whose placements are the same)
+The layouts of release 2.0 (run 35)
 have 28 groups in the bank (16
 in rows, four in channels, one at the lock macro's pins, two in bays and five
 added for the reach) and 28 at the top (24 in columns, two among the port
 registers and two at the AHB slave), 504 cells and 69.0 um2 at each level.
-The spares raise the bank's cell density from 56.6% (release 1.4, run 32) to
-57.1% of the core, 0.7 points of which are spares. The top's legalizer
-utilization stays at 79.1% (93,454 um2 of placed cells against 93,399 um2 in
-run 32). On the final layouts the farthest bank
-register or macro pin lies 18.5 um from a group centre and the farthest top
-register 27.2 um. The record "Release 2.0" gives the timing, power and hold
+The bank's routed cell density is 57.0% of the core, 0.7 points of which are
+spares. The top's legalizer utilization is 79.3% (93,442 um2 of placed
+cells). On the final layouts the farthest bank register or macro pin lies
+18.7 um from a group centre and the farthest top register 27.2 um. The record "Release 2.0" gives the timing, power and hold
 buffers against release 1.4, and the record "Spare cell groups" a first
 build of the stage on release 1.3's RTL.
 

@@ -20,40 +20,42 @@ of six cells on release 1.3's routed layout.
 ![Routed top level](doc/images/amu_top_routed.png)
 
 The picture shows the routed top of release 2.0 with the spare cell groups
-marked in green, from run 34 (`make signoff` on a clean checkout of commit
-16cb5c5).
+marked in green, from run 35 (`make signoff` on a clean checkout of commit
+8537fe9).
 
 ## Targets
 
-| Target | Specification | Release 1.1, revision 1, run 19 (62f0165, signed off at 0.9 GHz) | Release 2.0, revision 2, run 34 (16cb5c5, signed off at 1.0 GHz) |
+| Target | Specification | Release 1.1, revision 1, run 19 (62f0165, signed off at 0.9 GHz) | Release 2.0, revision 2, run 35 (8537fe9, signed off at 1.0 GHz) |
 |---|---|---|---|
-| Setup at SS, bank / top / flat | 0.9 GHz at SS | +55.4 / +12.5 / +4.6 ps at 1.111 ns | +14.7 / +29.0 / +21.6 ps at 1.000 ns |
-| Hold at FF, bank / top / flat | at SS and FF | +16.7 / +18.2 / +17.5 ps | +8.2 / +8.9 / +8.7 ps |
+| Setup at SS, bank / top / flat | 0.9 GHz at SS | +55.4 / +12.5 / +4.6 ps at 1.111 ns | +24.9 / +13.4 / +17.4 ps at 1.000 ns |
+| Hold at FF, bank / top / flat | at SS and FF | +16.7 / +18.2 / +17.5 ps | +9.2 / +10.6 / +9.3 ps |
 | Setup / hold uncertainty | 35 ps / 10 ps | in every constraint file | in every constraint file |
 | Request input and response output delay | 555 ps | constrained, met at sign-off | constrained, met at sign-off |
 | AHB input and output delay | 445 ps | constrained, met at sign-off | constrained, met at sign-off |
-| Clock insertion, flat at SS | 590 ps max | 454.4 ps (falling edge, skew 36.7 ps) | 388.2 ps (falling edge, skew 64.5 ps) |
-| Partition utilization | 53% at RTL freeze | 53% outline, 59.3% routed | 53% outline, 57.1% routed (0.7 points spares) |
+| Clock insertion, flat at SS | 590 ps max | 454.4 ps (falling edge, skew 36.7 ps) | 399.6 ps (falling edge, skew 55.6 ps) |
+| Partition utilization | 53% at RTL freeze | 53% outline, 59.3% routed | 53% outline (166.320 x 66.960 um, fixed at RTL freeze), 57.0% routed (0.7 points spares) |
 | Channel width | 12 um max | 10.8 um | 10.8 um |
-| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%) | 2.9% (bank 0%, top 16.3%) |
-| Static IR drop | 3% flat, 2.0% top and 1.0% bank | 1.02% top, 0.22% bank, 1.24% flat (estimate) | 1.00% top, 0.15% bank (estimate) |
+| SLVT share | 35% of cells max | 0.3% (bank 0%, top 1.3%) | 2.7% (bank 0%, top 14.7%) |
+| Static IR drop | 3% flat, 2.0% top and 1.0% bank | 1.02% top, 0.22% bank, 1.24% flat (estimate) | 0.92% top, 0.19% bank (estimate) |
 | Latency, every bank | at most 12 cycles, equal | 9 cycles in all eight banks | 9 cycles in all eight banks |
 | Throughput | 4 atomics per cycle (3.6 G/s) | 4.000 per cycle | 4.000 per cycle (4.0 G/s) |
-| Power on the sign-off workload | none | 499.2 mW (estimate) | 186.8 mW, 0.6 mW of it spares (estimate) |
-| Placed cells | about 170,000 | 212,549 | 173,838 (169,302 and 4,536 spares) |
+| Power on the sign-off workload | none | 499.2 mW (estimate) | 186.3 mW, 0.6 mW of it spares (estimate) |
+| Placed cells | about 170,000 | 212,549 | 172,056 (167,520 and 4,536 spares) |
 
 Bank and top slacks are sign-off's, on extracted parasitics with 5% OCV and
 the banks timed by their views at the top. Flat timing, insertion, SLVT share
 and channel width come from the project's own checks, latency and throughput
 from the testbench. The register file has a typical-only view, so timing
-through the register files, the power and the IR drop are estimates. Each
+through the register files, the power and the IR drop are estimates. Its
+delays and its setup and hold checks are derated by 10% at every corner. Each
 register file is counted as 1.2 mW for IR.
 
 ## Releases
 
 | Release | Built from | Run | Top die | Main figures |
 |---|---|---|---|---|
-| 2.0, revision 2 with spares | 16cb5c5 | 34 | 386.6 x 313.2 um, 121,096 um2 | revision 2 in the RTL, 28 spare groups in the bank and 28 at the top; period 1.000 ns; power 186.8 mW; top setup +29.0 ps, hold +8.9 ps; flat setup +21.6 ps, hold +8.7 ps; insertion 388.2 ps; static drop 1.00% top, 0.15% bank; 173,838 cells placed; bank and top mutants 90% |
+| 2.0, revision 2 with spares | 8537fe9 | 35 | 397.0 x 304.6 um, 120,913 um2 | revision 2 in the RTL, 28 spare groups in the bank and 28 at the top; bank on its RTL-freeze outline, 166.320 x 66.960 um; register file checks derated to 55 ps; period 1.000 ns; power 186.3 mW; top setup +13.4 ps, hold +10.6 ps; flat setup +17.4 ps, hold +9.3 ps; insertion 399.6 ps; static drop 0.92% top, 0.19% bank; 172,056 cells placed; bank and top mutants 90% |
+| 2.0 as first built, withdrawn | 16cb5c5 | 34 | 386.6 x 313.2 um, 121,096 um2 | as run 35 but with the bank on release 1.2's resized outline (161.136 x 69.120 um) and the register file checks at their typical 50 ps; power 186.8 mW; top setup +29.0 ps, hold +8.9 ps; flat setup +21.6 ps, hold +8.7 ps; insertion 388.2 ps |
 | 1.4, revision 2, ECO, built from its own commit | c2600ad | 32 | 386.6 x 313.2 um, 121,096 um2 | ECO of release 1.3: 1 cell added in the bank, 5 at the top, none moved; period 1.000 ns; top setup +28.1 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; 172,430 cells placed; bank mutants 90% on revision 2's draw with the register file checks (83.3% in run 30, from b152707) |
 | 1.3, 1.0 GHz, not signed off | 5eb5c3f | 29 | 386.6 x 313.2 um, 121,096 um2 | period 1.000 ns; power 185.8 mW; top setup +27.9 ps, hold +9.5 ps; flat setup +17.2 ps, hold +10.0 ps; insertion 398.3 ps; static drop 0.96% top, 0.15% bank; 172,417 cells placed; bank mutants 83.3% (open) |
 | 1.2, not signed off | 438beb4 | 24 | 386.6 x 313.2 um, 121,096 um2 | power 175.0 mW; top setup +55.9 ps, hold +10.1 ps; flat setup +36.8 ps, hold +10.7 ps; insertion 391.9 ps; static drop 0.80% top, 0.15% bank; 165,294 cells placed; bank mutants 83.3% (open) |
@@ -62,7 +64,7 @@ register file is counted as 1.2 mW for IR.
 
 Each release is built from its own commit, and its run record in
 [runs/](runs/README.rst) gives what changed, its figures and its open items:
-"Release 2.0: revision 2 on a new base with spare cells", "Release 1.4: register file checks and sign-off", "Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
+"Frozen bank outline and derated register file checks" and "Release 2.0: revision 2 on a new base with spare cells" (2.0), "Release 1.4: register file checks and sign-off", "Release 1.4: revision 2 as an ECO", "Release 1.3: closing at 1.000 ns", "Power and area recovery" (1.2), "Compact
 top" (1.1) and "Closure on the fixed outline" (1.0). On later commits
 `TOP_OUTLINE=wide` still builds release 1.0's outline in place of the default
 `compact`, but the top's sign-off configuration holds the compact die's supply
@@ -78,23 +80,27 @@ the patch, the ECO's level scripts or its sign-off configurations.
 ## Open items
 
 Only `SIGNOFF PASS` at every level counts as signed off. Release 2.0 is the
-signed-off release of revision 2 at 1.000 ns: run 34 gave `SIGNOFF PASS` at
-`amu_bank` and `amu_top` from a clean checkout of 16cb5c5, the own checks
-passed, and `make release` and `make handoff` passed on that build. Run 33,
-one commit of the top's flow earlier, passed sign-off too, but its hand-off
-found bank 4's response link over its budget (582.0 ps against 560 ps).
-`signoff/pending` is empty. Release 1.4 (run 32) signed off the same function
-as an ECO, and release 1.1 stays the signed-off release of revision 1 at
-0.9 GHz (run 19). Releases 1.2 and 1.3 were left open on the bank's mutant
-draw of their frozen testbench (83.3%, 85% required) and on the top's
-`levels` row that followed from it.
+signed-off release of revision 2 at 1.000 ns: run 35 gave `SIGNOFF PASS` at
+`amu_bank` and `amu_top` from a clean checkout of 8537fe9, the own checks
+passed, and `make release` and `make handoff` passed on that build. The bank
+stands on its RTL-freeze outline (166.320 x 66.960 um), and the register
+file's setup and hold checks are derated with its delays. Run 34 (16cb5c5)
+had signed off the same function on a bank resized after RTL freeze and with
+those checks at their typical values, and is withdrawn. `signoff/pending` is
+empty. Release 1.4 (run 32) signed off the same function as an ECO, and
+release 1.1 stays the signed-off release of revision 1 at 0.9 GHz (run 19).
+Releases 1.2 and 1.3 were left open on the bank's mutant draw of their frozen
+testbench (83.3%, 85% required) and on the top's `levels` row that followed
+from it.
 
 These weaknesses are known and stay open:
 
 - The register file (`fakeregfile_128x64`) has a typical timing view only,
-  derated by 10% at every corner, so every figure through it is an estimate.
-- The top's slow view asks up to 22.3 ps (run 19) and 12.1 ps (run 29) more
-  than flat timing at some ports, because the router's timer gives multi-input
+  with its delays and its setup and hold checks derated by 10% at every
+  corner (55 ps for its 50 ps checks), so every figure through it is an
+  estimate.
+- The top's slow view asks up to 12.6 ps (run 35) more than flat timing at
+  some request inputs, because the router's timer gives multi-input
   AND-OR gates more delay than the static timer. The views are left as written.
 - At the top of release 1.3, scan links lost up to 12.7 ps of hold from the
   global-route estimate to extraction, beyond their 12 ps margin. The least
@@ -117,10 +123,11 @@ These weaknesses are known and stay open:
 - The top's clock stage weights each bank by 4,915 clock pins when it aims
   the port registers at the flat mean arrival, where a bank now has 4,971
   with its spare flops.
-- A spare flop is the block's earliest clock sink (323.7 ps flat), so the
-  spares are counted in the flat skew of 64.5 ps.
 - The spare check has no list of spares in use, so a change that uses a
   spare gate will fail its tie and output items until one is added.
+- The top's setup slack fell from +29.0 ps (run 34) to +13.4 ps (run 35), on
+  the path from bank 7's response buffer to output port 1's register. Why it
+  lost margin on the frozen outline was not traced.
 - The top's repair times the bank outputs at their budgets, but not the
   inputs, whose flat shares stay well inside their budgets without it.
 
