@@ -257,4 +257,4 @@ chains, so scan does not test it.
 
 At 1.000 ns a spare 20 um away from the logic it joins adds a gate and about
 20 um of wire to the path. That is more than the bank's worst setup slack of
-+14.7 ps at SS (run 33), so the groups serve paths off the critical ones.
++24.9 ps at SS (run 35), so the groups serve paths off the critical ones.
