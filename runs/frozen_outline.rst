@@ -64,7 +64,7 @@ the shorts::
 The route stage now holds the M5 track inside each register-file pin that a
 violation touches while it routes those nets again, and frees it afterwards.
 Run 35b routed clean after two such rounds (11 violations were left after
-the first). In runs 35c and 35, whose placements and repairs differ, the first
+the first). In runs 35c and 35, whose repair at global route differs, the first
 detailed route closed with no violation, so no track was held there. Sign-off's ``slack`` on its bank
 gave +12.6 ps of setup and +8.5 ps of hold, but flat timing read +2.3 ps on
 the write data into data macro 5. That path ends in two hold buffers, the last
