@@ -934,11 +934,7 @@ on 2 threads, the mutant and coverage run at the top on 5, synthesis and the
 bank's layout steps on 8, and the short checks on the threads left over. The
 bank's bench is the top testbench on the same RTL, so it runs once, in the
 top's mutant run, and the bank's configuration is held to its lock and design
-checks. On d724302, the first commit with revision 2 in the RTL, ``.ci/run``
-passed from a fresh clone with ``HOME`` unset in 626 s (10.4 minutes), with
-a load average of 10.8 from other runs when it started. On 17e67ee, with the
-spare stage in the bank's placement and the spare checks, it passed in 581 s
-(9.7 minutes) from a load average of 2.0, and on f27adf0, which records
-release 2.0, in 703 s (11.7 minutes) from a load average of 0.7. The release
-proofs set both times (581 s and 703 s, most of it the bank's proof), and the
-mutant run took 438 s and 512 s beside them.
+checks. On 8164820, which records release 2.0 on the bank's frozen outline,
+``.ci/run`` passed from a fresh clone with ``HOME`` unset in 765 s (12.8
+minutes). The release proofs set the time (765 s, most of it the bank's
+proof), and the mutant run took 544 s beside them.
