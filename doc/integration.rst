@@ -71,7 +71,7 @@ top from taking more than the budget outside a response link.
 ``make handoff`` delivers the levels that ``make signoff`` built from the
 same commit, revision 2 in the RTL (see the interface specification, section
 "Revisions"). Release 1.4, release 1.3's layout with the ECO's six cells, is
-delivered from its own commit (c2600ad). Pins and budgets are release 1.3's.
+delivered from its own commit (c2600ad). The budgets are release 1.3's.
 The bank stands on its RTL-freeze outline, 166.320 x 66.960 um, as in release
 1.1, and the top's die follows from it.
 
